@@ -453,7 +453,7 @@ The registers are listed below.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x4
+     - (note)
      - Bit 0 ``IDLE``: no job in flight and the result queue empty.
        Bit 1 ``STALLED``: the ``clk`` domain sees ``STALL`` = 1.
        Bit 2 ``COMPUTE_RESET``: the compute domain is in reset.
@@ -475,12 +475,17 @@ The registers are listed below.
 
 ``STATUS`` bits 0 and 1 are synchronized from the ``clk`` domain and lag it by
 up to three ``pclk`` cycles. ``STATUS`` reads 0x4 while the compute domain is
-in reset, and bit 2 falls within three ``pclk`` cycles of its release. Setting
+in reset, and bit 2 falls within three ``pclk`` cycles of its release. The
+``STATUS`` bits are not reset by ``presetn``, since they show the state of the
+other domain. The counters are reset by ``rst_n`` only. Setting
 ``STALL`` stops new jobs within four ``clk`` cycles of the APB write's
 completion. A job whose transfer is already under way is not affected.
 
 A counter value is sampled in the ``clk`` domain at a single edge, so the
-three counters are each exact but may be sampled at different edges.
+three counters are each exact but may be sampled at different edges. A counter
+read during which the ``pclk`` side sees the compute domain in reset, at any
+edge of the access, completes with ``apb_pslverr`` and ``apb_prdata`` of 0.
+Any other counter read returns the value sampled at one edge.
 
 6. Reset
 ========
@@ -509,17 +514,20 @@ during reset.
      - The synchronizer (3 cycles), the APB registers, and the counter
        handshake, whose ``clk`` side needs up to 4 ``clk`` cycles
 
-A reset of the compute domain alone (``rst_n``) discards every job in flight,
-every queued result and a fill that has not yet been written. The block
-buffer keeps its contents, apart from a fill whose write the reset cut off.
-``job_ready`` and ``fill_ready`` fall at the edge after ``rst_n`` is first
-sampled low by the synchronizer, one cycle before the internal reset asserts,
-so no transfer is accepted while the logic behind it is in reset. A transfer
-at the edge at which the ready falls is still accepted, and is then discarded
-by the reset. The first job and the first fill can be accepted in the second
-cycle after the internal reset releases. The counters return to 0. ``CTRL``
-keeps its value, and an APB access to a counter during the reset completes
-with ``apb_pslverr``.
+A reset of the compute domain alone (``rst_n``) discards every job in flight
+and every queued result. The block buffer keeps its contents, and every fill
+that was accepted is written, including one accepted at the last edge before
+``fill_ready`` falls, because leaf reads stop when the internal reset asserts
+and the pending fill does not wait for one. ``job_ready`` and ``fill_ready``
+fall one cycle before the internal reset asserts, so no transfer is accepted
+while the logic behind it is in reset. A job accepted at the edge at which
+``job_ready`` falls is discarded by the reset. Results may still transfer
+until the internal reset asserts. The first job and the first fill can be
+accepted in the second cycle after the internal reset releases. The counters
+return to 0. ``CTRL`` keeps its value, and the stall that it sets holds across
+the reset, because the synchronizer stages of a crossing have no reset and
+carry the other domain's value at the release. An APB access to a counter
+during the reset completes with ``apb_pslverr``.
 
 A reset of the APB domain alone (``presetn``) returns ``CTRL`` to 0, so a
 stall ends, and abandons a counter read in progress. The compute domain goes
@@ -528,6 +536,10 @@ including a counter read, whose handshake waits for the other side to settle.
 
 Both resets together leave the block as after power-up, except for the block
 buffer, which keeps its contents.
+
+At power-up the outputs of a domain are undefined until its reset has passed
+the synchronizer, which takes three edges of the domain's clock with the reset
+asserted. From the fourth edge on, every ready output is low.
 
 7. Scan
 =======

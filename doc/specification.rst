@@ -85,7 +85,11 @@ which fit 22 bits. The shear rounds once per vertex to 21 bits (s17.3):
 
 with Sx and Sy the s2.20 values of section 2. Because both tiles of a quad
 round the shared vertices alike, their shared edge gives equal and opposite
-edge functions, so a ray through the edge hits at least one of them.
+edge functions, so a ray through the edge hits at least one of them. The same
+holds for an edge shared by two blocks of one leaf. Across two leaves it holds
+only where both leaves have the same leaf scale, anchors on a common grid of
+that scale, and the traversal unit relocates the origin by the same amount,
+because the origin is rounded to the leaf's grid once per job.
 
 3.3 Edge Functions, Determinant and Depth
 -----------------------------------------
@@ -118,7 +122,7 @@ position of its leading one (0 to 44):
 - with Q = |T| and q the position of its leading one, Tn = sat(rne(Q 2^(65 - q), 42), 24)
 
 The reciprocal seed is a chord of 1/x over 64 segments of [1, 2). With
-i = m[22:17] and f = m[16:7]:
+i = m[22:17] and f = rne(m[16:0], 7), which runs from 0 to 1024:
 
 - C0(i) = rne(2^23 / (64 + i)) and C1(i) = rne(2^29 / ((64 + i)(65 + i))),
   each rounded to nearest even from the exact quotient
@@ -134,6 +138,12 @@ The seed is within 2^-13.6 of 1/m. One Goldschmidt step follows:
 
 The distance quotient s is within 2^-22.9 of Tn/m, and u and v are within one
 LSB of |V|/D and |W|/D. A weight of 1 saturates to 0xFFFF.
+
+Every narrowing rounds to nearest even, but the exact quotient T/det is never
+formed, so t is not the correctly rounded value of Sz 2^(leaf_scale - 3)
+T / det. It lies within 2 units in the last place of it. Correct rounding
+would need a remainder check and a second product on the longest chain of the
+tile, and the model defines the result bit for bit either way.
 
 3.5 Distance in FP32
 --------------------
@@ -223,3 +233,206 @@ budget is listed below.
      - ``result_queue``
      - 1
      - 25
+
+5.2 Tile Stages
+---------------
+
+The tile's stages are derived at the SS corner. A stage holds about 800 ps of
+logic: the period of 909 ps less 27 ps of setup uncertainty, about 55 ps of
+clock-to-output and about 25 ps of setup. A 22 by 22 bit multiply takes two
+stages, while a 45-bit add, a 45-bit leading-one detect with its shift, and a
+66-bit add each fit one.
+
+.. include:: tile_pipeline.rst.part
+
+5.3 Flow Control
+----------------
+
+A free-running two-cycle slot orders the pipeline. A job is accepted only in
+the first cycle of a slot, its leaf is read at the next edge, and the tiles
+load operands on the same phase, so the vertex data, the ray's constants and
+the bank nodes' segment indices stay aligned without a stall. Leaf reads always
+win the banks, and a fill writes in a cycle without a read (Interface, Fill
+Port).
+
+The credit rule keeps the tiles and the reduction free of stalls. A
+nearest-hit job is accepted only while the results queued plus the jobs in
+flight are fewer than 16, the depth of the result queue. At full rate with
+``res_ready`` high, 13 jobs are in flight (25 cycles at one job per two), so
+the credits do not limit throughput. The any-hit store moves a record into the
+queue only when the queue has a free entry. Later jobs are held until its end
+record is queued, so the store serves one job at a time and can wait.
+
+6. Floorplan
+============
+
+6.1 Tile
+--------
+
+The tile is a 1:1.5 rectangle at 58% utilization. At the planned 28,000 cells
+of about 0.152 um2 each (4,260 um2), its core is about 7,350 um2, so about
+70 um wide and 105 um tall. The outline is set from the synthesized area by
+the floorplan script. The pins lie on the short edge that faces the spine, on
+M3 and M5, grouped by interface (vertex group, constant group, hit outputs,
+clock, reset and scan) at the end of that edge nearest the bank's logic strip.
+The tile routes on M1 to M5. Its power grid has M1 and M2 rails and M3 and M5
+straps, with the power pins on M5.
+
+6.2 Top
+-------
+
+The top places the 16 tiles in two mirrored rows of eight columns about an
+east-west spine. The north row uses orientations R0 and MY, the south row MX
+and R180, so the pins of every tile face the spine and the inner end of its
+bank. Tile ``u_tile_i`` sits in column i/2, in the north row for even i and in
+the south row for odd i. Channels between tiles are at most 10 um.
+
+Each bank sits in the spine under its two tile columns, with the SRAM of the
+low half under the even column and the SRAM of the high half under the odd
+one. Both SRAMs are upright (MY and R0) with their pin edges facing the bank's
+logic strip between them, which holds the bank node, the bank register of the
+ray broadcast and the leaf read control. An SRAM turned R90 would put its 523
+M4 pins on a horizontal edge at 48 nm pitch, where vias on adjacent pins
+break the V4 cut spacing, so that orientation is not used. The job intake,
+the result queue, the any-hit store and the west node sit at the west end of
+the spine, and the fill buffer, the APB registers and the control logic at its
+centre.
+
+The pins of the top are placed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins
+   * - West, within the spine's height
+     - ``job_*``, ``res_*``
+   * - North, centred
+     - ``fill_*``
+   * - South, centred
+     - ``clk``, ``rst_n``, ``apb_*``, ``pclk``, ``presetn``, ``scan_*``, ``test_mode``
+
+Utilization at the top is the standard-cell area of every level (top and all
+tiles, scan flip-flops included, taps and fill excluded) plus the SRAM area,
+over the top's core area, and is 52%. The planned areas are listed below;
+the first synthesis corrects them (Run Records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Content
+     - Planned cells
+     - Area (um2)
+   * - 16 tiles
+     - 448,000
+     - 68,200
+   * - Top's own logic
+     - 19,500
+     - 2,960
+   * - 8 SRAMs (33.25 by 46.8 um)
+     - 
+     - 12,450
+   * - Total
+     - 467,500
+     - 83,600
+
+At 52% the core is about 161,000 um2. The SRAM is 46.8 um tall, so the spine
+is about 48 um and the die about 258 um tall. The width is then about 623 um
+with 9 um channels, which gives 2.4:1. Exactly 5:2 would need a 42 um spine,
+below the SRAM, so the outline keeps the SRAMs upright and comes out at about
+2.4:1.
+
+6.3 Spine Tracks
+----------------
+
+Over an SRAM only M6 runs east and west (M5 and M7 are vertical, and M8 and M9
+carry power). The SRAM is 46.8 um tall and M6 has a 64 nm pitch, so about 730
+tracks cross each SRAM column, and the power straps take about 15% of them.
+The demand at one column is the ray's constants to the banks further east
+(about 230 wires), one chain link (about 100) and the read address, which is
+about 55% of the tracks. The fill bus (about 520 wires) runs over the north
+tile row on M6 instead, where about 1,600 tracks are free, with repeaters in
+the channels. Global routing must show no overflow at any SRAM column.
+
+7. Clocks, Resets and Scan
+==========================
+
+7.1 Clocks
+----------
+
+``clk`` enters at the centre of the south edge, runs unloaded over the south
+tile row to the spine centre, and from there a balanced tree reaches the west
+end, the spine centre, the four banks and the 16 tile clock pins at matched
+insertion delay. Its trunks use double width and spacing. The port registers
+of ``clk`` (job, result and fill) lie within 45 ps of their mean arrival. The
+top's tree allows for the tile's insertion delay from the tile's timing view.
+The SRAM clock pins hang on the register tree and are clocked about 60 ps
+ahead of the bank's flip-flops, which covers the SRAM's 50 ps input hold by
+skew instead of delay cells on some 2,000 SRAM inputs. The fill write path
+has the setup margin for it.
+
+``pclk`` enters beside ``clk`` and reaches only the APB logic. The two clocks
+are asynchronous. Levels cross through ``sync_bit`` and counter values through
+a request and acknowledge handshake. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` with its hold check removed, and no
+clock groups or blanket false paths are used.
+
+7.2 Resets
+----------
+
+Each reset passes through ``reset_sync``, three flip-flops in series on the
+domain's clock with no reset pin, so the raw reset reaches only the first
+stage. Assertion and release both take three edges, so every flip-flop of the
+domain sees the reset at the same edge and no flip-flop is reset
+asynchronously. This lets every flip-flop be a scan flip-flop, because ASAP7
+has no scan flip-flop with an asynchronous reset. The second stage resets the
+ready registers (``job_ready``, ``fill_ready``), so they fall one cycle before
+the internal reset asserts and no port accepts a transfer while the logic
+behind it is in reset. The third stage drives the domain's internal
+synchronous reset, and its release lets the ready registers rise one cycle
+later. The minimum lengths are given in the Interface (Reset).
+
+7.3 Scan
+--------
+
+Every flip-flop is a scan flip-flop (SDFHx1, which has only QN, so a chain
+inverts at each flip-flop). Clock gates are ICG cells behind ``clock_gate``,
+with the test enable tied to ``scan_en``. Each tile has four balanced chains.
+The top's chains stay within one clock domain, none ends on a synchronizer's
+first stage, and none is longer than 2,000 flip-flops.
+
+The chains at the top's ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - ``scan_in`` bits
+     - Clock
+     - Chains
+   * - 0 to 63
+     - ``clk``
+     - Chain j of tile i on bit 4i + j
+   * - 64 to 70
+     - ``clk``
+     - The top's own compute-domain flip-flops
+   * - 71
+     - ``pclk``
+     - The APB domain's flip-flops
+
+8. Power and Vt
+===============
+
+The top's grid has M8 and M9 straps across the die, M6 and M7 straps that
+reach the tile's power pins on M5, and M5 straps over each SRAM to its M4
+pins. The static IR-drop limit of 3% per rail is shared as 2.0% at the top and
+1.0% in the tile, since the drops of the two levels add. Each SRAM counts
+3.5 mW.
+
+Synthesis and closure use LVT cells, with SLVT at most 25% of the cells.
+Recovery then swaps cells with slack to RVT until RVT is at least 35% of the
+tile's cells and of the top's own cells, with every timing target still met.
+ASAP7's Vt flavours share footprints, so the swap needs no new routing.
+Recovery is a scripted stage on the routed database.

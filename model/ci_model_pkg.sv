@@ -310,7 +310,7 @@ package ci_model_pkg;
 
     // Reciprocal seed, 17 fraction bits
     seed_index  = int'(det_norm[22:17]);
-    seed_offset = wide_t'(det_norm[16:7]);
+    seed_offset = rne_shift(wide_t'(det_norm[16:0]), 7);
     recip       = wide_t'(seed_c0(seed_index)) - rne_shift(wide_t'(seed_c1(seed_index)) * seed_offset, 16);
 
     // One Goldschmidt step: error and correction factor, 26 fraction bits
