@@ -1,0 +1,209 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+=====================================
+Curve Intersector: Design Review
+=====================================
+
+1. Method
+=========
+
+The plan, and each later change to the architecture, was given with the
+requirements alone to reviewers who had no part in it. They worked concrete
+cases through it and reported only faults that they could show, each with
+its failing case. Every fault is listed below with its severity, the fix or
+the reason for none, and the test or run that covers it. A run named in the
+last column is a run of the top testbench (``curve_intersector_tb``) or the
+tile testbench (``tile_tb``) with that ``+test`` argument, unless the column
+names a flow run or a check.
+
+2. Plan
+=======
+
+The faults found in the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A fill that wins a bank slips a leaf read by one cycle, so vertex data
+       and ray constants reach the tiles a cycle apart. A job accepted on an
+       odd cycle after an idle gap does the same.
+     - high
+     - A free-running two-cycle slot. Jobs are accepted only in its first
+       cycle, leaf reads follow at a fixed offset and always win, and fills
+       write in cycles without a read.
+     - ``fills`` (fills at full rate during full-rate jobs, to the slots being
+       read), ``phases`` (jobs on both phases after idle gaps)
+   * - With 15 results queued, an any-hit job passes the credit test and
+       yields 7 records for one free entry, and an any-hit job can yield 17
+       records against 16 entries.
+     - high
+     - The any-hit store moves a record only into a free entry. Credits count
+       nearest-hit results, and later jobs are held.
+     - ``anyhit`` (0, 1 and 16 hits under long stretches of ``res_ready`` low)
+   * - At SS a 17 by 17 multiply needs about 815 ps, so a 14-stage tile cannot
+       hold its arithmetic, and the latency reaches 26 to 30 cycles.
+     - high
+     - The tile has 18 stages, derived in the Specification (Tile Stages).
+       The path outside the tile is cut to 7 cycles, for 25 in all.
+     - ``workload`` (``FIGURE latency_cycles``, bounded at 26), placed timing
+       of the tile at SS (Run Records)
+   * - Sz = 1/D[kz] is not bounded, so Sz Az saturates for short directions
+       and loses 6 bits for long ones.
+     - medium
+     - T is computed exactly from the unsheared z, and Sz and the leaf scale
+       are applied once when t is rounded to FP32.
+     - ``tile_tb`` ``directions`` (lengths from 2^-8 to 2^8) and ``depth``
+       (quads one LSB apart in depth)
+   * - A ray through a vertex shared by blocks k and k+1 hits triangle 0 of
+       both at the same t, and triangle numbers give no order between them.
+     - medium
+     - Equal distances are ordered by tile index (four times the block plus
+       the triangle) everywhere, the model included.
+     - ``shared`` (shared vertices and edges between blocks, nearest-hit and
+       any-hit)
+   * - Over bank 0's SRAM the fill bus, the ray constants and three bank
+       links need about 97% of the M6 tracks before power.
+     - high
+     - The reduction is a chain from bank 3 to the west end, so one link
+       crosses each SRAM column, and the fill bus runs over the north tile
+       row. The spine needs about 55% of its tracks.
+     - The top's global route, with the congestion at each SRAM column in the
+       Run Records (not run yet)
+   * - 5:2 at 52% leaves a 42 um spine, below the 46.8 um SRAM, and an SRAM
+       turned R90 breaks the V4 cut spacing on its 48 nm pin pitch.
+     - medium
+     - The SRAMs stay upright (MY and R0) in a spine of about 48 um, and the
+       outline is about 2.4:1.
+     - The floorplan check in CI (utilization, macro orientation, channel
+       widths)
+   * - The fill buffer and bank write registers alone held 3,116 flip-flops,
+       so the top's own logic is nearer 20,000 cells than 14,000.
+     - medium
+     - The skid buffer and bank write registers are dropped, the top is sized
+       from a register inventory, and SRAM input hold is met by clocking the
+       SRAMs about 60 ps early.
+     - The cell counts of the first synthesis at each level (Run Records)
+   * - A clock trunk from the west edge reaches the west end in about 20 ps and
+       the spine centre in about 104 ps, so the port registers spread by about
+       90 ps against a window of 45 ps.
+     - medium
+     - ``clk`` enters at the centre of the south edge, and a balanced tree
+       from the spine centre reaches every group at matched delay.
+     - The ``clocks`` check of the top's sign-off and the port skew script
+       (not run yet)
+
+3. Second Review of the Plan
+============================
+
+A second reading of the plan gave the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``rst_n`` falls 10 ps before an edge. A reset synchronizer that asserts
+       at once resets some flip-flops at that edge and some at the next, so a
+       pending fill's write enable can outlive its cleared address, and the
+       gated ``job_ready`` falls at an arbitrary time in the cycle.
+     - high
+     - Assertion and release both pass through three clocked stages, and no
+       flip-flop is reset asynchronously. The ready registers fall one cycle
+       before the internal reset, and the minimum reset lengths include these
+       cycles.
+     - ``reset_compute``, ``reset_apb``, ``reset_both`` (each reset in
+       mid-traffic at its minimum length, with an access in the first cycle
+       after it)
+   * - A ray with direction (1, 0, -2) has kz = z and swap set. If kx and ky
+       follow from kz alone, Sx = 0 and Sy = -0.5 are applied to the wrong
+       axes, and the point (500, 0, -1000) shears to (500, -500) and misses.
+     - high
+     - The Interface (Job) states that ``swap`` exchanges kx and ky, and that
+       Sx and Sy belong to the axes after the exchange. The benches derive the
+       job constants from directions, negative major components included.
+     - ``tile_tb`` ``directions``
+   * - The vertices that u and v weight, and whether t = tmin or t = tmax is
+       a hit, were not defined, so a shader could interpolate at the wrong
+       vertex and a continued ray could return the same hit forever.
+     - medium
+     - u and v weight the second and third vertex of the triangle, tmin is
+       exclusive and tmax inclusive (Interface, Job and Result).
+     - ``tile_tb`` ``range`` (hits at each vertex and at each end of the range)
+
+4. Review of the Interface and Arithmetic
+=========================================
+
+The interface, the arithmetic of the triangle test and the reset design were
+reviewed as a change to the plan. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - After 27 ps of uncertainty, 5% OCV and the clock-to-output and setup
+       of an LVT flip-flop, a stage holds about 733 ps of logic, not 800. At
+       the plan's logic depth the tile needs 20 stages, and the latency 27.
+     - high
+     - The tile's stages are cut for about 730 ps each (Specification, Tile
+       Stages), and the latency stays 25. Placed timing of the tile at SS
+       decides whether a stage must move.
+     - Placed timing of the tile at SS (Run Records), ``workload``
+       (``FIGURE latency_cycles``)
+   * - With ``STALL`` set, a compute reset clears the stall synchronizer, so
+       a job is accepted in the second cycle after the release.
+     - high
+     - The synchronizer stages of a crossing have no reset and carry the other
+       domain's value at the release.
+     - ``reset_compute`` (with ``STALL`` set)
+   * - A fill accepted at the edge at which ``fill_ready`` falls is written or
+       lost depending on whether a job took the next edge.
+     - medium
+     - Leaf reads stop when the internal reset asserts, and every accepted
+       fill is written (Interface, Reset).
+     - ``reset_compute`` (fills in flight at the reset)
+   * - After ``presetn`` alone, ``STATUS`` reads as if the compute domain were
+       in reset, and the first counter read fails with ``apb_pslverr``.
+     - medium
+     - The ``pclk`` copies of the compute domain's state are not reset by
+       ``presetn``.
+     - ``reset_apb`` (access in the first cycle after the reset)
+   * - A compute reset during a counter read can clear the value register as
+       the ``pclk`` side captures it, giving a torn value.
+     - medium
+     - A counter read that sees the compute reset at any edge ends with
+       ``apb_pslverr``, and the value register has no reset.
+     - ``reset_compute`` (counter read across the reset)
+   * - An edge shared by two leaves of different scale misses a ray on both
+       sides, because each leaf rounds the origin to its own grid.
+     - medium
+     - None in the block. The Specification (Relative and Sheared
+       Coordinates) states the conditions under which watertightness holds
+       across leaves.
+     - None (a property of the traversal unit's leaves)
+   * - t is not the correctly rounded value of the exact quotient, up to
+       1.86 units in the last place, and the seed offset was truncated.
+     - low
+     - The seed offset now rounds to nearest even. The exact quotient is
+       never formed, so t keeps the defined rounding of each narrowing,
+       within 2 units in the last place (Specification, Division).
+     - ``tile_tb`` ``random`` (bit-exact against the model)
+   * - Before the synchronizer has passed a power-up reset, the ready outputs
+       are undefined, and results can still transfer until the internal reset
+       asserts.
+     - low
+     - The Interface (Reset) states both.
+     - ``reset_both`` (from a random start state)
