@@ -399,7 +399,8 @@ later. The minimum lengths are given in the Interface (Reset).
 
 Every flip-flop is a scan flip-flop (SDFHx1, which has only QN, so a chain
 inverts at each flip-flop). Clock gates are ICG cells behind ``clock_gate``,
-with the test enable tied to ``scan_en``. Each tile has four balanced chains.
+whose test enable is ``scan_en`` or ``test_mode``, so the gates pass the clock
+in every test cycle. Each tile has four balanced chains.
 The top's chains stay within one clock domain, none ends on a synchronizer's
 first stage, and none is longer than 2,000 flip-flops.
 

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_64x256.sv : behavioural model of the 64 x 256 SRAM
+// ============================================================================
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [64];
+
+  // A write replaces the whole word and leaves rd_out unchanged, so the
+  // last read stays on the outputs until the next read
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
