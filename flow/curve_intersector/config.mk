@@ -1,0 +1,58 @@
+# ==============================================================================
+# config.mk : top layout settings
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME          = curve_intersector
+export DESIGN_NICKNAME      = curve_intersector
+export PLATFORM             = asap7
+export VERILOG_FILES        = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/curve_intersector.func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and macros
+# ------------------------------------------------------------------------------
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+# The tile's abstract, slow view and cell area come from its placed layout.
+export ADDITIONAL_LEFS      = $(TILE_VIEWS)/triangle_tile.lef \
+                              $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS      = $(TILE_VIEWS)/triangle_tile_slow.lib \
+                              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+export TILE_CELL_AREA       = $(shell cat $(TILE_VIEWS)/cell_area.txt)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/curve_intersector/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/curve_intersector/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/curve_intersector/macros.tcl
+export PDN_TCL              = $(FLOW_DIR)/curve_intersector/pdn.tcl
+
+# Rows stop 1 um short of every macro, and cells keep 1 um off them. The
+# stock 10 um halo would close the 9.9 um channels and most of the spine.
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export MACRO_PLACE_HALO     = 1.0 1.0
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY        = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/repair_placed.tcl
+export SCAN_CHAINS          = clk 64 7 pclk 71 1
+export SCAN_MAX_LENGTH      = 2000
+export SCAN_ASYNC_PORTS     = rst_n presetn
+
+export SKIP_REPORT_METRICS  = 1

@@ -1,0 +1,44 @@
+# ==============================================================================
+# config.mk : tile layout settings
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export DESIGN_NAME          = triangle_tile
+export DESIGN_NICKNAME      = triangle_tile
+export PLATFORM             = asap7
+export VERILOG_FILES        = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/triangle_tile.func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/triangle_tile/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/triangle_tile/pins.tcl
+export PDN_TCL              = $(FLOW_DIR)/triangle_tile/pdn.tcl
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY        = 0.66
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/repair_placed.tcl
+# With SLVT free, repair took the tile to 29% SLVT; without it, 20%.
+export REPAIR_BARRED        = *_ASAP7_75t_SL
+export SCAN_CHAINS          = clk 0 4
+
+export SKIP_REPORT_METRICS  = 1
