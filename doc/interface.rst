@@ -243,8 +243,8 @@ the winding of a triangle, but the block reports hits of either winding, so the
 bit only selects the axes. A job with ``kz`` = 3 is accepted and every
 triangle misses.
 
-The traversal unit chooses kz as the axis of the largest |D| component, so
-|Sx| and |Sy| are at most 1. The block converts Sx and Sy to fixed point with a
+The traversal unit chooses kz as the axis of the largest \|D\| component, so
+\|Sx\| and \|Sy\| are at most 1. The block converts Sx and Sy to fixed point with a
 range of [-2, 2), and saturates values outside it. The origin is converted to
 leaf units with three fraction bits and a range of plus or minus 2^17 leaf
 units, and saturates outside it. The traversal unit must relocate the origin

@@ -114,12 +114,12 @@ T / det.
 3.4 Division
 ------------
 
-The determinant is normalised to a 24-bit mantissa. With D = |det| and p the
+The determinant is normalised to a 24-bit mantissa. With D = \|det\| and p the
 position of its leading one (0 to 44):
 
 - m = sat(rne(D 2^(44 - p), 21), 24), unsigned, m/2^23 in [1, 2)
-- Vn = sat(rne(|V| 2^(44 - p), 21), 24) and Wn likewise from W
-- with Q = |T| and q the position of its leading one, Tn = sat(rne(Q 2^(65 - q), 42), 24)
+- Vn = sat(rne(\|V\| 2^(44 - p), 21), 24) and Wn likewise from W
+- with Q = \|T\| and q the position of its leading one, Tn = sat(rne(Q 2^(65 - q), 42), 24)
 
 The reciprocal seed is a chord of 1/x over 64 segments of [1, 2). With
 i = m[22:17] and f = rne(m[16:0], 7), which runs from 0 to 1024:
@@ -137,7 +137,7 @@ The seed is within 2^-13.6 of 1/m. One Goldschmidt step follows:
   and v from Wn likewise, unsigned with 16 fraction bits
 
 The distance quotient s is within 2^-22.9 of Tn/m, and u and v are within one
-LSB of |V|/D and |W|/D. A weight of 1 saturates to 0xFFFF.
+LSB of \|V\|/D and \|W\|/D. A weight of 1 saturates to 0xFFFF.
 
 Every narrowing rounds to nearest even, but the exact quotient T/det is never
 formed, so t is not the correctly rounded value of Sz 2^(leaf_scale - 3)
@@ -234,18 +234,204 @@ budget is listed below.
      - 1
      - 25
 
-5.2 Tile Stages
+5.2 Tile Ports
+--------------
+
+The ports of ``triangle_tile`` are listed below. The vertex group is sampled
+at edge T, the constant group at edge T + 1, and the hit outputs come from the
+tile's output register and show the result of that triangle after edge T + 19.
+Triangles must arrive at least two edges apart, which the slot of the top
+guarantees (section 5.4). The reset is synchronous. The tile's clock gates
+take ``scan_en`` as their test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Group
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Compute clock
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Synchronous reset, active low, from the top's reset register
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, and test enable of the clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     -
+     - Four scan chains, stitched in layout (tied low in the RTL)
+   * - ``tri_valid``
+     - in
+     - 1
+     - vertex
+     - A triangle is offered
+   * - ``tri_p0``, ``tri_p1``, ``tri_p2``
+     - in
+     - 48 each
+     - vertex
+     - Vertices P0, P1 and P2, packed as in a vertex block
+   * - ``ray_kz``, ``ray_swap``
+     - in
+     - 2, 1
+     - vertex
+     - Axis selection, as in the job
+   * - ``ray_org_x``, ``ray_org_y``, ``ray_org_z``
+     - in
+     - 21 each
+     - constant
+     - Origin along kx, ky and kz, signed, 3 fraction bits, leaf units
+   * - ``ray_shear_x``, ``ray_shear_y``
+     - in
+     - 22 each
+     - constant
+     - Sx and Sy, signed, 20 fraction bits
+   * - ``ray_shear_z``
+     - in
+     - 32
+     - constant
+     - Sz, FP32 with denormals flushed
+   * - ``ray_scale``
+     - in
+     - 6
+     - constant
+     - Leaf scale, signed
+   * - ``ray_tmin``, ``ray_tmax``
+     - in
+     - 32 each
+     - constant
+     - Distance range, FP32 with denormals flushed
+   * - ``hit_valid``
+     - out
+     - 1
+     -
+     - ``tri_valid`` delayed by 19 cycles
+   * - ``hit_found``
+     - out
+     - 1
+     -
+     - The triangle is hit within the range
+   * - ``hit_t``
+     - out
+     - 32
+     -
+     - Hit distance, FP32, or +infinity (0x7F800000) when not found
+   * - ``hit_u``, ``hit_v``
+     - out
+     - 16 each
+     -
+     - Barycentric weights of P1 and P2, or 0 when not found
+
+5.3 Tile Stages
 ---------------
 
-The tile's stages are derived at the SS corner. A stage holds about 800 ps of
-logic: the period of 909 ps less 27 ps of setup uncertainty, about 55 ps of
-clock-to-output and about 25 ps of setup. A 22 by 22 bit multiply takes two
+The tile's stages are derived at the SS corner. A stage holds about 730 ps of
+logic: the period of 909 ps less 27 ps of setup uncertainty and about 40 ps
+of setup, derated by 5% for on-chip variation, less about 69 ps of
+clock-to-output of an LVT flip-flop. A 22 by 22 bit multiply takes two
 stages, while a 45-bit add, a 45-bit leading-one detect with its shift, and a
 66-bit add each fit one.
 
-.. include:: tile_pipeline.rst.part
+A triangle arrives at most every second edge, so every stage register holds
+its triangle for two cycles, and a stage may read the registers of the two
+stages before it. Each product wider than 12 by 12 bits uses this to run on
+one multiplier for two stages. The first stage multiplies by the low digit
+of one operand and registers the partial sum, and the second multiplies by
+the high digit and adds the partial sum. The digit comes from a register of
+its own, so no select lies in front of the multiplier. The clock gates that
+open each stage register for a valid triangle are therefore part of the
+function, and the tile needs at least one idle cycle between two triangles,
+which an assertion checks.
 
-5.3 Flow Control
+Stage Sk ends at the register loaded at edge T + 1 + k. The vertex register
+still holds the triangle during S1, so the axis permutation is done there
+and the cycle before the constant register carries no vertex logic. The
+stages and the longest path of each at the SS corner are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 53 40
+
+   * - Stage
+     - Function
+     - Longest path
+   * - S1
+     - Axis permutation, relative coordinates x, y and z, compare keys of
+       tmin and tmax, sz_e + leaf_scale - 3
+     - Axis select, 22-bit subtract
+   * - S2
+     - 2^20 x - Sx z and 2^20 y - Sy z, low digit of Sx and Sy
+     - 22 by 12 product, 33-bit carry
+   * - S3
+     - The same, high digit and partial sum
+     - 22 by 12 product with partial sum and 2^20 x, 33-bit carry
+   * - S4
+     - X and Y: rounding at bit 20, saturation to s17.3
+     - 24-bit increment, saturation
+   * - S5
+     - X2 Y1 - X1 Y2, X0 Y2 - X2 Y0 and X1 Y0 - X0 Y1, low digit of Y
+     - Two 21 by 11 products, 32-bit carry
+   * - S6
+     - U, V and W: high digit and partial sums
+     - Two 21 by 11 products with partial sum, 33-bit carry
+   * - S7
+     - det = U + V + W, edge test
+     - 45-bit three-input add
+   * - S8
+     - \|det\| and its leading one p, \|V\| and \|W\|. U z0 + V z1 + W z2,
+       low digit of z
+     - Three 43 by 12 products, 56-bit carry
+   * - S9
+     - m, Vn and Wn. T: high digit and partial sum
+     - Three 43 by 12 products with partial sum, 55-bit carry
+   * - S10
+     - \|T\| and its leading one q. Seed table C0(i) and C1(i),
+       f = rne(m[16:0], 7), C1 f
+     - Table, 10-bit increment, 17 by 11 product
+   * - S11
+     - r0 = C0 - rne(C1 f, 16). Tn. Exponent sz_e + leaf_scale - 3 + q - p
+       and sign of t
+     - Table, tie detection, 18-bit subtract
+   * - S12
+     - m r0 (low 28 bits), Tn r0, Vn r0 and Wn r0, low digit of r0
+     - 24 by 10 product, 34-bit carry
+   * - S13
+     - The same, high digit and partial sums, then e - 2^26,
+       rne(Tn r0, 14), rne(Vn r0, 22) and rne(Wn r0, 22)
+     - 24 by 10 product with partial sum, 32-bit carry, 27-bit increment
+   * - S14
+     - rne(Tn r0, 14) (e - 2^26), low digit of e. delta = rne(2^26 - e, 8) and
+       rne(Vn r0, 22) delta
+     - Rounding of delta, 21 by 6 product
+   * - S15
+     - s = rne(rne(Tn r0, 14) 2^26 - rne(Tn r0, 14) (e - 2^26), 27), high
+       digit and partial sum. rne(Wn r0, 22) delta on the same multiplier as
+       for u. Weight u
+     - 28 by 8 product with partial sum, 46-bit carry, 26-bit increment
+   * - S16
+     - P = s sz_m, low digit of sz_m. Weight v
+     - 26 by 13 product, 39-bit carry
+   * - S17
+     - P: high digit and partial sum
+     - 26 by 13 product with partial sum, 38-bit carry
+   * - S18
+     - Rounding to 24 bits, exponent, saturation, tmin < t <= tmax, output
+       register
+     - Fraction select, 24-bit increment, 32-bit compare, output select
+
+5.4 Flow Control
 ----------------
 
 A free-running two-cycle slot orders the pipeline. A job is accepted only in
