@@ -1,0 +1,297 @@
+.. ============================================================================
+.. checks.rst : project checks beyond the sign-off command
+.. ============================================================================
+
+==================================
+Curve Intersector: Project Checks
+==================================
+
+The sign-off command judges timing, layout, function and power. The checks
+below cover the targets that it does not measure: the floorplan and scan
+plan, the scan chains in simulation, unknown control outputs after reset, the
+Vt mix with its leakage, and the clock tree's insertion delay and skew. Each
+check reads the databases of the latest layout run, prints its figures and
+exits with a non-zero status on any violation. A missing file, a missing
+section, a line that cannot be read, a crash or a time-out fails the check
+as well. The make targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Check
+   * - ``check-floorplan-tile``, ``check-floorplan-top``
+     - Floorplan and scan targets of the placed level (section 1)
+   * - ``check-floorplan-faults``
+     - The floorplan check on planted faults (section 1.4)
+   * - ``scan-shift-tile``, ``scan-shift-top``, ``scan-shift-fault``
+     - Shift through every chain of the stitched netlist (section 2)
+   * - ``xcheck-top``, ``xcheck-top-fault``
+     - Control outputs known after reset (section 3)
+   * - ``vt-tile``, ``vt-top``
+     - Vt mix and leakage per partition (section 4)
+   * - ``clock-report-tile``, ``clock-report-top``
+     - Insertion delay, skew and port register spread (section 5)
+
+1. Floorplan and Scan Targets
+=============================
+
+1.1 Inputs
+----------
+
+The check reads the placed DEF of the level, the layout settings of the
+level, the synthesized netlist, the cell, SRAM and tile LEF views and the SS
+Liberty files. The DEF holds no core box, so the core is taken as the bounding
+box of the placement rows, which the floorplan draws over the whole core.
+Every pin direction and sequential cell comes from Liberty and LEF, and the
+chains are traced through the DEF's nets.
+
+1.2 Rules
+---------
+
+The rules and their limits are listed below. Each violation prints a line
+that starts with ``violation:`` and the rule's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Rule
+     - Tile
+     - Top
+   * - ``utilization``
+     - Outline 58 % within 1 point, placed at most 63 %
+     - Outline 52 % within 1 point, placed at most 57 %
+   * - ``aspect``
+     - Core 1:1.5 within 0.03, short edge horizontal
+     - Core 2.4:1 within 0.1, long edge east and west
+   * - ``keep-out``, ``channel``
+     - None
+     - Macros placed inside the core without overlap, no cell inside a
+       macro's row halo, tile channels at most 10 um, SRAMs inside the spine
+   * - ``pin-edge``
+     - Every signal pin on the south edge, which is a short edge
+     - ``job_*`` and ``res_*`` on the west edge within the spine's height,
+       ``fill_*`` on the north edge, the clocks, resets, APB, scan and
+       ``test_mode`` on the south edge, both runs centred within 5 % of the
+       die width
+   * - ``orientation``
+     - None
+     - Tile i in column i/2, north row for even i, as N (even column) or FN
+       (odd column) in the north row and FS or S in the south row, with its
+       pin edge towards the spine
+   * - ``sram-orientation``
+     - None
+     - N or FN only, the low SRAM west of the high one, both pin edges facing
+       the bank's logic strip
+   * - ``routing-layer``
+     - Signal pins, routed nets and ``MAX_ROUTING_LAYER`` at M5 or below
+     - Signal pins, routed nets and ``MAX_ROUTING_LAYER`` at M7 or below
+   * - ``power-layer``
+     - Supply pins on M5, supply straps at M5 or below
+     - Straps on M8 and M9 for each supply, supply pins on M8 or M9
+   * - ``scan-flop``
+     - Every flip-flop and latch is an SDFH cell
+     - As the tile
+   * - ``scan-chains``
+     - Four chains from ``scan_in[j]`` to ``scan_out[j]``, each flip-flop on
+       one chain, ``SCAN_CHAINS`` as ``clk 0 4``
+     - Chain 4i + j from its port to pin j of ``u_tile_i`` and back through
+       buffers only, chains 64 to 71 as in the Specification (Scan), each
+       flip-flop on one chain, ``SCAN_CHAINS`` as ``clk 64 7 pclk 71 1``
+   * - ``scan-balance``
+     - Lengths differ by at most 2 flip-flops
+     - None
+   * - ``scan-domain``
+     - Every chain in ``clk``
+     - Chains 64 to 70 in ``clk``, chain 71 in ``pclk``
+   * - ``scan-length``
+     - None
+     - At most 2,000 flip-flops a chain, also in ``SCAN_MAX_LENGTH``
+   * - ``scan-sync``
+     - None
+     - The last flip-flop of a chain samples neither a raw reset nor a
+       flip-flop of the other clock
+
+1.3 Utilization Limits
+----------------------
+
+Utilization counts the standard-cell area of every level, scan flip-flops
+included and taps and fill excluded, plus the SRAM area, over the top's core
+(Specification, Floorplan). It is checked twice. The outline figure takes the
+synthesized netlist, with each DFFHQN at the size of the SDFH that replaces
+it, because that is the content from which the floorplan draws the outline.
+The outline is rounded to eight sites (0.432 um) and whole rows (0.27 um) in
+the tile, and to a column pitch of 0.144 um and whole rows at the top. That
+moves the tile's figure by at most 0.5 points and the top's by less, so the
+band is 1 point.
+
+The placed figure takes the cells of the placed DEF, with the buffers and
+resized cells of timing repair. It may lie up to 5 points above the target.
+That covers the repair seen so far (2.9 points in the tile and 1.8 at the
+top) with room for the clock tree, and keeps the tile below 65 %, above which
+legalisation starts to move cells far enough to cost timing. At the top, each
+tile counts at the cell area of its own placed DEF.
+
+1.4 Planted Faults
+------------------
+
+``check-floorplan-faults`` copies both placed DEFs into the build folder,
+plants one fault in each copy and runs the check on it. It passes only if the
+unchanged copies pass and every fault fails with its own message. The faults
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Expected message
+   * - SRAM turned to W
+     - ``sram-orientation``: the SRAM is W, only N and FN
+   * - ``fill_valid`` moved to the south edge
+     - ``pin-edge``: on the south edge, not the north
+   * - ``res_valid`` moved off the die edge
+     - ``pin-edge``: on the inside edge, not the west
+   * - ``hit_valid`` of the tile moved to the north edge
+     - ``pin-edge``: pins on the north edge
+   * - SI of a chain flip-flop moved to its D net, tile and top
+     - ``scan-chains``: chain broken, driven by a gate
+   * - ``scan_out[71]`` moved to the presetn synchronizer's first stage
+     - ``scan-sync``: the chain ends on a flip-flop that samples presetn
+   * - A chain flip-flop turned into DFFHQN
+     - ``scan-flop``: not a scan flip-flop
+   * - Tiles 2 and 3 moved 1 um east
+     - ``channel``: over 10 um
+   * - Tile 2 turned to N
+     - ``orientation``: column 1 of the north row needs FN
+   * - A top pin on M8
+     - ``routing-layer``: signal pin above M7
+   * - M8 straps of VDD moved to M7
+     - ``power-layer``: no straps on M8
+   * - 5,000 buffers added to the tile
+     - ``utilization``: placed figure over 63 %
+   * - The last 20 rows of the tile removed
+     - ``utilization``: outline figure outside 58 % +/- 1
+   * - ``MAX_ROUTING_LAYER`` of the tile set to M6
+     - ``routing-layer``: above M5
+   * - Tile DEF without SPECIALNETS, tile DEF cut short in NETS
+     - An error and exit status 2
+
+2. Scan Shift Simulation
+========================
+
+The shift run simulates the stitched netlist of the placed level
+(``placed.v``, or another netlist given with the DEF written with it) from X,
+with the kit's cell models and no timing. ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 10 ns, as in shift mode. Each chain's expected length
+and inversion are traced from the DEF: every SDFH inverts, and so does every
+inverter on the path. At the top, chains 0 to 63 take the tile's chain
+through the tile's own netlist.
+
+Every chain shifts a random bit stream for its length plus 300 cycles. A
+chain passes when its output first turns known after exactly its length in
+shifts, and every later bit equals the bit shifted in that many cycles
+before, inverted where the chain inverts. ``scan-shift-fault`` ties the scan
+input of one flip-flop low in a copy of the tile's netlist and requires the
+run to fail and name the chain.
+
+3. Control Outputs After Reset
+==============================
+
+``xcheck-top`` simulates the top's RTL in four states from X. Both resets
+assert at time 0 and are held for their minimum lengths (Interface, Reset):
+``rst_n`` for 24 ``clk`` cycles and ``presetn`` for 4 ``pclk`` cycles, each
+released between clock edges. ``pclk`` runs at an unrelated phase. After the
+release the testbench fills leaf slot 0, sends six nearest-hit jobs with
+``res_ready`` held high three cycles in four, and reads ``ID``, ``STATUS`` and
+the counters, for 400 ``clk`` cycles.
+
+From the fourth edge of each domain's clock, ``job_ready``, ``fill_ready`` and
+``res_valid`` are sampled at every falling edge of ``clk``, and
+``apb_pready`` and ``apb_pslverr`` at every falling edge of ``pclk``. Any X or
+Z fails the run, and so does a missing result or an access that is never
+accepted. ``xcheck-top-fault`` runs the same testbench on a copy of the RTL in
+which ``res_valid`` has no reset, and requires the run to fail on
+``res_valid``.
+
+4. Vt Mix and Leakage
+=====================
+
+``vt-tile`` and ``vt-top`` count the standard cells of a placed DEF by Vt
+flavour, taps and fill excluded, and sum each flavour's leakage from the SS
+and TT Liberty. The top's partition is its own logic, without tiles and
+SRAMs. Leakage is Liberty's state-independent value where the cell gives
+one, or else the mean over its states. The limits are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Limit
+     - Value
+     - Applies
+   * - SLVT share of cells
+     - at most 25 %
+     - Always
+   * - RVT share of cells
+     - at least 35 %
+     - After recovery, with ``VT_RECOVERED=1``
+
+5. Clock Report
+===============
+
+``clock-report-tile`` and ``clock-report-top`` read the latest database of the
+level that holds a clock tree (final, routed, globally routed or after the
+tree, in that order), with the functional constraints, propagated clocks and
+placement parasitics, or extracted ones given in ``CLOCK_SPEF``. For each
+clock they give the number of register clock pins and the minimum, mean and
+largest late arrival, with the SDC's derates, and the spread between them as
+skew. A clock whose sinks hang more than 100 to one net has no tree, and
+fails. The registers that take data from, or drive, the ``job_*``,
+``fill_*`` and ``res_*`` ports must lie within 45 ps of their mean arrival at
+the top (Specification, Clocks). The tile reports its port registers without
+a limit.
+
+6. Status
+=========
+
+The checks gave the following on the placed databases of the current
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Tile
+     - Top
+   * - Outline utilization
+     - 58.0 %
+     - 52.0 %
+   * - Placed utilization
+     - 60.9 %
+     - 53.8 %
+   * - Core aspect
+     - 1.495:1 (68.26 by 102.06 um)
+     - 2.382:1 (623.75 by 261.90 um)
+   * - Widest tile channel, spine
+     - 
+     - 9.864 um, 55.62 um
+   * - Chains
+     - 917, 918, 917, 918
+     - 64 through tiles, 1,261 to 1,262 (64 to 70), 50 (71)
+   * - Scan shift
+     - 4 chains passed
+     - 72 chains passed
+   * - SLVT, RVT
+     - 13.8 %, 32.3 %
+     - 12.3 %, 79.0 %
+   * - Cell leakage SS, TT
+     - 644 uW, 89 uW
+     - 947 uW, 141 uW
+
+The tile's RVT share is below the 35 % that recovery must reach. The flow
+builds no clock tree yet, so the clock report has not run on a flow database.
+The four-state run passed on the RTL and has not run on a netlist.

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh : checks run at every landing
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+THREADS=${CI_THREADS:-8}
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=""
+
+# Each step runs to the end, so one failure does not hide the next.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "---- $name"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+    tail -15 "$LOGS/$name.log"
+  fi
+}
+
+# ------------------------------------------------------------------------------
+# Function: lock, design, bench and mutants of both levels
+# ------------------------------------------------------------------------------
+step function-tile signoff run signoff/triangle_tile.toml -j "$THREADS" \
+  --only lock,design,bench,mutants --out "$LOGS/signoff-tile"
+step function-top signoff run signoff/curve_intersector.toml -j "$THREADS" \
+  --only lock,design,bench,mutants --out "$LOGS/signoff-top"
+
+# ------------------------------------------------------------------------------
+# Tile through placement, its checks and its equivalence
+# ------------------------------------------------------------------------------
+step flow-tile make ci-tile
+step early-tile make early-tile EARLY_OUT="$LOGS/early-tile"
+
+# ------------------------------------------------------------------------------
+# Top netlist and placement
+# ------------------------------------------------------------------------------
+step early-top make early-top EARLY_OUT="$LOGS/early-top"
+step place-top make place-top check-top
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+step floorplan-tile make check-floorplan-tile
+step floorplan-top make check-floorplan-top
+step floorplan-faults make check-floorplan-faults
+
+echo
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
