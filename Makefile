@@ -3,6 +3,8 @@
 # ==============================================================================
 
 include tools/flow.mk
+include tools/checks.mk
+include tools/sim.mk
 
 TILE := $(FLOW_BUILD)/triangle_tile
 TOP  := $(FLOW_BUILD)/curve_intersector

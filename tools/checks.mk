@@ -1,0 +1,114 @@
+# ==============================================================================
+# checks.mk : floorplan, scan, Vt and clock checks of both levels
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools and inputs
+# ------------------------------------------------------------------------------
+PYTHON          ?= python3
+CHECK_LAYOUT    := $(shell command -v laypnr)
+CHECK_THREADS   := 4
+CHECK_TIMEOUT   := timeout 900
+CHECKS          := $(CURDIR)/build/checks
+
+FLOW_BUILD      ?= $(CURDIR)/build/flow
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR         ?= $(PLATFORM_DIR)/lib/NLDM
+SRAM            ?= fakeram7_64x256
+TILE_VIEWS      ?= $(FLOW_BUILD)/triangle_tile/views
+
+check_results    = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+corner_libs      = $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+                     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)VT_$(1)_nldm_*.lib*)))
+
+CHECK_SLOW_LIBS    := $(call corner_libs,SS)
+CHECK_TYPICAL_LIBS := $(call corner_libs,TT)
+CHECK_CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_MACRO_LEFS   := $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/triangle_tile.lef
+
+# The checks read the placed databases as they stand and never start a
+# layout run, so a missing DEF fails the check.
+TILE_DEF        ?= $(FLOW_BUILD)/triangle_tile/placed.def
+TOP_DEF         ?= $(FLOW_BUILD)/curve_intersector/placed.def
+TILE_NETLIST    ?= $(FLOW_BUILD)/triangle_tile/synth/netlist.v
+TOP_NETLIST     ?= $(FLOW_BUILD)/curve_intersector/synth/netlist.v
+
+.PHONY: check-floorplan-tile check-floorplan-top check-floorplan-faults \
+        vt-tile vt-top clock-report-tile clock-report-top
+
+# Each check keeps its log, shows it and returns its status.
+# $(1) log name, $(2) command
+define checked
+	mkdir -p $(CHECKS)
+	$(CHECK_TIMEOUT) $(2) > $(CHECKS)/$(1).log 2>&1 || (cat $(CHECKS)/$(1).log; false)
+	cat $(CHECKS)/$(1).log
+endef
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+check-floorplan-tile:
+	$(call checked,floorplan_tile,$(PYTHON) scripts/check_floorplan.py --level tile \
+	  --def $(TILE_DEF) --netlist $(TILE_NETLIST) --settings flow/triangle_tile/config.mk \
+	  --lef $(CHECK_CELL_LEFS) --liberty $(CHECK_SLOW_LIBS))
+
+check-floorplan-top:
+	$(call checked,floorplan_top,$(PYTHON) scripts/check_floorplan.py --level top \
+	  --def $(TOP_DEF) --tile-def $(TILE_DEF) --netlist $(TOP_NETLIST) \
+	  --settings flow/curve_intersector/config.mk \
+	  --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) --liberty $(CHECK_SLOW_LIBS))
+
+check-floorplan-faults:
+	$(call checked,floorplan_faults,$(PYTHON) tests/faults/floorplan_faults.py \
+	  --work $(CHECKS)/faults --tile-def $(TILE_DEF) --top-def $(TOP_DEF) \
+	  --tile-settings flow/triangle_tile/config.mk --top-settings flow/curve_intersector/config.mk \
+	  --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) --liberty $(CHECK_SLOW_LIBS) \
+	  --threads $(CHECK_THREADS))
+
+# ------------------------------------------------------------------------------
+# Vt mix and leakage
+# ------------------------------------------------------------------------------
+# VT_RECOVERED=1 also holds RVT to its floor, as after recovery.
+VT_TILE_DEF     ?= $(TILE_DEF)
+VT_TOP_DEF      ?= $(TOP_DEF)
+VT_OPTIONS       = $(if $(VT_RECOVERED),--recovered)
+
+vt-tile:
+	$(call checked,vt_tile,$(PYTHON) scripts/vt_report.py --partition tile \
+	  --def $(VT_TILE_DEF) --lef $(CHECK_CELL_LEFS) \
+	  --slow-liberty $(CHECK_SLOW_LIBS) --typical-liberty $(CHECK_TYPICAL_LIBS) $(VT_OPTIONS))
+
+vt-top:
+	$(call checked,vt_top,$(PYTHON) scripts/vt_report.py --partition "top's own logic" \
+	  --def $(VT_TOP_DEF) --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) \
+	  --slow-liberty $(CHECK_SLOW_LIBS) --typical-liberty $(CHECK_TYPICAL_LIBS) $(VT_OPTIONS))
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The latest database of a level that holds a clock tree, or none.
+clock_db = $(firstword $(wildcard $(addprefix $(call check_results,$(1))/,\
+             6_final.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb)))
+
+CLOCK_DB_TILE   ?= $(call clock_db,triangle_tile)
+CLOCK_DB_TOP    ?= $(call clock_db,curve_intersector)
+
+# $(1) level, $(2) database, $(3) extra libraries, $(4) port patterns, $(5) limit
+define clock_report
+	@test -n "$(CHECK_LAYOUT)" || (echo "error: the layout tool laypnr is not on PATH"; false)
+	@test -n "$(2)" || (echo "error: no database with a clock tree under $(call check_results,$(1))"; false)
+	$(call checked,clock_$(1),env CLOCK_DB=$(2) CLOCK_SDC=constraints/$(1).func.sdc \
+	  CLOCK_LIBS="$(CHECK_SLOW_LIBS) $(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK_PORTS="$(4)" CLOCK_PORT_LIMIT_PS=$(5) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl)
+	grep -q "^clock report passed" $(CHECKS)/clock_$(1).log
+endef
+
+clock-report-tile:
+	$(call clock_report,triangle_tile,$(CLOCK_DB_TILE),,tri_* ray_* hit_*,)
+
+clock-report-top:
+	$(call clock_report,curve_intersector,$(CLOCK_DB_TOP),\
+	  $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib,job_* fill_* res_*,45)
