@@ -52,6 +52,7 @@
     "files": [
       "model/ci_model_pkg.sv",
       "model/fakeram7_64x256.sv",
+      "tb/ci_bench_pkg.sv",
       "tb/curve_intersector_tb.sv"
     ],
     "inc": [],
@@ -63,7 +64,8 @@
   "spec": "doc/specification.rst",
   "model": "model/ci_model_pkg.sv",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "triangle_tile"
   ],
   "platform": "asap7",
   "flow": {

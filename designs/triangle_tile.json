@@ -32,12 +32,20 @@
     "top": "tile_tb",
     "files": [
       "model/ci_model_pkg.sv",
+      "tb/ci_bench_pkg.sv",
       "tb/tile_tb.sv"
     ],
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directions",
+      "+test=depth",
+      "+test=shared",
+      "+test=range",
+      "+test=special",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",
