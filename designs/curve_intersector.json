@@ -58,7 +58,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=anyhit +seed=2",
+      "+test=fills +seed=3",
+      "+test=phases +seed=4",
+      "+test=shared +seed=5",
+      "+test=apb +seed=6",
+      "+test=reset_compute +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_apb +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=crossing +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=mixed +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

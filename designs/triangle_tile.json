@@ -40,12 +40,12 @@
     "plusargs": [
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=directions",
-      "+test=depth",
-      "+test=shared",
-      "+test=range",
-      "+test=special",
-      "+test=reset"
+      "+test=directions +seed=3",
+      "+test=depth +seed=4",
+      "+test=shared +seed=5",
+      "+test=range +seed=6",
+      "+test=special +seed=7",
+      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/specification.rst",
