@@ -422,7 +422,8 @@ leave at a rate of at least one every two cycles.
 
 The APB4 port has no wait states, except for reads of the counters, which cross
 into the ``clk`` domain and complete when their value returns (about 4 ``pclk``
-and 4 ``clk`` cycles). ``apb_pslverr`` is raised, with ``apb_prdata`` of 0,
+and 4 ``clk`` cycles), and for an access whose setup phase fell inside the APB
+domain's reset, which is answered from its access phase after the reset ends. ``apb_pslverr`` is raised, with ``apb_prdata`` of 0,
 for an unmapped address, a write to a read-only register, and a counter read
 while the compute domain is in reset. A write with ``apb_pstrb[0]`` low leaves
 ``CTRL`` unchanged. ``apb_pprot`` is ignored. Registers are 32 bits wide, and

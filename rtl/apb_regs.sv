@@ -80,6 +80,9 @@ module apb_regs (
 
   logic [9:0]  word;
   logic        setup;
+  logic        late_access;
+  logic        waiting_q;
+  logic        start;
   logic        counter_word;
   logic        mapped;
   logic        writable;
@@ -88,6 +91,12 @@ module apb_regs (
 
   assign word         = apb_paddr[11:2];
   assign setup        = apb_psel & ~apb_penable;
+
+  // An access whose setup phase fell inside the reset is answered from its
+  // access phase, one wait state late, so the first transfer after presetn
+  // rises completes
+  assign late_access  = apb_psel & apb_penable & ~apb_pready & ~waiting_q;
+  assign start        = setup | late_access;
   assign counter_word = (word == WORD_JOB_COUNT) | (word == WORD_RESULT_COUNT) | (word == WORD_FILL_COUNT);
   assign mapped       = (word == WORD_ID) | (word == WORD_CTRL) | (word == WORD_STATUS) | counter_word;
   assign writable     = word == WORD_CTRL;
@@ -110,12 +119,11 @@ module apb_regs (
 
   // pready comes from a register. It rises in the access phase of every
   // transfer but a counter read, which waits for the clk domain.
-  logic waiting_q;
   logic immediate;
   logic error;
   logic write_done;
 
-  assign immediate  = setup & ~(~apb_pwrite & counter_word & ~compute_reset_sync);
+  assign immediate  = start & ~(~apb_pwrite & counter_word & ~compute_reset_sync);
   assign error      = ~mapped | (apb_pwrite & ~writable) | (~apb_pwrite & counter_word & compute_reset_sync);
   assign write_done = apb_psel & apb_penable & apb_pready & apb_pwrite & ~apb_pslverr;
 
@@ -123,7 +131,7 @@ module apb_regs (
     if (!ready_rst_n) begin
       apb_pready <= 1'b0;
     end else begin
-      apb_pready <= (immediate & ~waiting_q) | (waiting_q & (compute_reset_sync | (count_request & ack_sync)));
+      apb_pready <= rst_n & ((immediate & ~waiting_q) | (waiting_q & (compute_reset_sync | (count_request & ack_sync))));
     end
   end
 
@@ -158,7 +166,7 @@ module apb_regs (
       end else if (!count_request && !ack_sync && ready_rst_n) begin
         count_request <= 1'b1;
       end
-    end else if (setup && !apb_pwrite && counter_word && !compute_reset_sync) begin
+    end else if (start && !apb_pwrite && counter_word && !compute_reset_sync) begin
       waiting_q    <= 1'b1;
       count_select <= 2'(word - WORD_JOB_COUNT);
     end

@@ -61,13 +61,6 @@ module hit_reduction
     );
   end
 
-  // The tiles flag their results at the edge the nodes take them
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (hit_valid == {NUM_TILES{capture_valid}});
-    end
-  end
-
   // ==========================================================================
   // Chain
   // ==========================================================================

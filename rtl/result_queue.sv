@@ -75,8 +75,14 @@ module result_queue
   assign queue_empty = occupancy == 5'd0;
 
   // Credits and the any-hit store keep every write within the 16 entries
+  // Checked only once a reset has acted, since the state before it is
+  // random
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!record_write || queue_free);
     end
   end

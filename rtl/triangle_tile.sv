@@ -144,8 +144,14 @@ module triangle_tile (
   // Registers load only while their stage holds a triangle and keep it for
   // the next cycle. Later stages read them in both cycles, so triangles must
   // be at least two cycles apart, and the gates are part of the function.
+  // Checked only once a reset has acted, since the state before it is
+  // random
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(tri_valid && vertex_valid));
     end
   end
