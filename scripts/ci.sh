@@ -42,12 +42,12 @@ step function-top signoff run signoff/curve_intersector.toml -j "$THREADS" \
 # Tile through placement, its checks and its equivalence
 # ------------------------------------------------------------------------------
 step flow-tile make ci-tile
-step early-tile make early-tile EARLY_OUT="$LOGS/early-tile"
+step early-tile make early-tile
 
 # ------------------------------------------------------------------------------
-# Top netlist and placement
+# Top netlist and placement, on the tile's views
 # ------------------------------------------------------------------------------
-step early-top make early-top EARLY_OUT="$LOGS/early-top"
+step early-top make early-top
 step place-top make place-top check-top
 
 # ------------------------------------------------------------------------------

@@ -21,6 +21,9 @@ model = ["model/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "triangle_tile"
+lef = "build/flow/triangle_tile/views/triangle_tile.lef"
+gds = "build/flow/triangle_tile/views/triangle_tile.gds"
+lib = { slow = "build/flow/triangle_tile/views/triangle_tile_slow.lib", typical = "build/flow/triangle_tile/views/triangle_tile_typical.lib", fast = "build/flow/triangle_tile/views/triangle_tile_fast.lib" }
 
 [files]
 synth = "build/flow/curve_intersector/synth/netlist.v"

@@ -17,7 +17,8 @@ reason = "scan flip-flops are swapped in and stitched after placement"
 
 [files]
 synth = "build/flow/triangle_tile/synth/netlist.v"
-def = "build/flow/triangle_tile/placed.def"
+def = "build/flow/triangle_tile/results/asap7/triangle_tile/base/6_final.def"
+gds = "build/flow/triangle_tile/results/asap7/triangle_tile/base/6_final.gds"
 
 [[timing.port]]
 name = "clk"
