@@ -22,6 +22,7 @@ module curve_intersector_tb;
   localparam int          APB_RESET_CYCLES     = 8;
   localparam int          RESET_SETTLE         = 5;
   localparam int          RELEASE_LIMIT        = 5;
+  localparam int          FIRST_SLOT_EDGE      = 4;
   localparam int          STALL_CYCLES         = 4;
   localparam int          COUNTER_WAIT_LIMIT   = 12;
   localparam int          FIRST_ACCESS_LIMIT   = 8;
@@ -540,6 +541,18 @@ module curve_intersector_tb;
         if (allowed_job && job_allowed_last && job_ready_last === 1'b0 && job_ready_now !== 1'b1)
           report_error("job_ready low in a slot with nothing to hold it");
 
+        // First slot: the second cycle after the internal reset releases,
+        // three edges after the pin (Interface, Reset)
+        if (rst_low_edges == 0 && cycle == release_edge + FIRST_SLOT_EDGE - 1) begin
+          if (job_ready_now !== 1'b0) report_error("job_ready high in the first cycle after the reset");
+          if (fill_ready_now !== 1'b0) report_error("fill_ready high in the first cycle after the reset");
+        end
+        if (rst_low_edges == 0 && cycle == release_edge + FIRST_SLOT_EDGE) begin
+          if (fill_ready_now !== 1'b1) report_error("fill_ready low in the second cycle after the reset");
+          if (!stall_possible() && job_ready_now !== 1'b1)
+            report_error("job_ready low in the second cycle after the reset");
+        end
+
         // Fill port
         if (fill_taken_last && fill_ready_now !== 1'b0) report_error("fill_ready high in the cycle after a fill");
         if (allowed_fill && fill_allowed_last && !fill_taken_last && fill_ready_now !== 1'b1)
@@ -979,10 +992,14 @@ module curve_intersector_tb;
   int          strand_edge [64][2];
   int          strand_depth [64];
   int          strand_width [64];
+  int          near_point [64][4][3];
+  int          near_half [64];
 
   localparam int LEAF_SCATTER = 0;
   localparam int LEAF_STACK   = 1;
   localparam int LEAF_STRAND  = 2;
+  localparam int LEAF_NEAR    = 3;
+  localparam int LEAF_TINY    = 4;
 
   class stimulus;
 
@@ -1131,6 +1148,59 @@ module curve_intersector_tb;
       strand_width[slot]       = reach;
     endfunction
 
+    // Per block, quad B one unit behind or ahead of quad A, the blocks side
+    // by side. An axial ray from D units away gives distances D and D + 1,
+    // which differ only in the low bits of the mantissa.
+    static function void build_near(int slot);
+      logic [47:0] quad_a [4];
+      logic [47:0] quad_b [4];
+      int          axis;
+      int          half;
+      int          base_a;
+      int          base_b;
+      axis   = rand_range(0, 2);
+      half   = rand_range(40, 400);
+      base_a = rand_range(-12000, 4000);
+      base_b = rand_range(-12000, 12000);
+      for (int block = 0; block < 4; block++) begin
+        int depth;
+        depth = rand_range(-6000, 6000);
+        near_point[slot][block][axis]           = depth;
+        near_point[slot][block][(axis + 1) % 3] = base_a + block * (2 * half + 50);
+        near_point[slot][block][(axis + 2) % 3] = base_b;
+        make_quad(quad_a, axis, depth, near_point[slot][block][(axis + 1) % 3], base_b, half, 0, 1'b0);
+        make_quad(quad_b, axis, depth + (chance(50) ? 1 : -1), near_point[slot][block][(axis + 1) % 3], base_b, half,
+                  0, 1'b0);
+        stimulus::queue_fill(4 * slot + block, pack_block(quad_a, quad_b, 30'(rand32())));
+      end
+      leaf_kind[slot]   = LEAF_NEAR;
+      leaf_axis[slot]   = axis;
+      leaf_spread[slot] = 0.001;
+      leaf_reach[slot]  = 10.0;
+      near_half[slot]   = half;
+    endfunction
+
+    // Triangles a few units across in random orientations, met from close by
+    static function void build_tiny(int slot);
+      logic [47:0] quad_a [4];
+      logic [47:0] quad_b [4];
+      for (int block = 0; block < 4; block++) begin
+        int centre [3];
+        for (int a = 0; a < 3; a++) centre[a] = rand_range(-8000, 8000);
+        for (int k = 0; k < 4; k++) begin
+          quad_a[k] = pack_vertex(centre[0] + rand_range(-3, 3), centre[1] + rand_range(-3, 3),
+                                  centre[2] + rand_range(-3, 3));
+          quad_b[k] = pack_vertex(centre[0] + rand_range(-3, 3), centre[1] + rand_range(-3, 3),
+                                  centre[2] + rand_range(-3, 3));
+        end
+        stimulus::queue_fill(4 * slot + block, pack_block(quad_a, quad_b, 30'(rand32())));
+      end
+      leaf_kind[slot]   = LEAF_TINY;
+      leaf_axis[slot]   = -1;
+      leaf_spread[slot] = 0.999;
+      leaf_reach[slot]  = 0.02;
+    endfunction
+
     static function logic [15:0] new_ray_id();
       next_ray_id++;
       return 16'(next_ray_id);
@@ -1156,6 +1226,7 @@ module curve_intersector_tb;
       vec_t         direction;
       real          w1;
       real          w2;
+      real          reach;
       int           triangle;
       int           axis;
       logic [31:0]  tmin;
@@ -1179,8 +1250,9 @@ module curve_intersector_tb;
       tmax      = stimulus::random_tmax();
       if (chance(2)) tmin = 32'h7FC0_0000;
       if (chance(2)) tmax = 32'hFFC0_0000;
-      return job_towards(stimulus::new_ray_id(), point, direction, rand_between(leaf_reach[slot], leaf_reach[slot] + 20000.0),
-                         rand_range(-6, 6), tmin, tmax, slot, any_hit);
+      reach     = (leaf_kind[slot] == LEAF_TINY) ? rand_between(0.02, 8.0)
+                                                 : rand_between(leaf_reach[slot], leaf_reach[slot] + 20000.0);
+      return job_towards(stimulus::new_ray_id(), point, direction, reach, rand_range(-6, 6), tmin, tmax, slot, any_hit);
     endfunction
 
     // Ray through the overlap of a folded stack, before every quad
@@ -1241,6 +1313,28 @@ module curve_intersector_tb;
                        rand_range(-5, 5), chance(80) ? 32'd0 : 32'hFF80_0000, FP32_POS_INF, slot, any_hit);
     endfunction
 
+    // Axial ray at one block of a near leaf, from 256 to 4095 units before
+    // quad A, or as far past it with tmin at minus infinity
+    static function logic [287:0] near_job(int slot, bit any_hit);
+      int target [3];
+      int axis;
+      int block;
+      int half;
+      int distance;
+      bit behind;
+      axis     = leaf_axis[slot];
+      block    = rand_range(0, 3);
+      half     = near_half[slot];
+      target   = near_point[slot][block];
+      target[(axis + 1) % 3] += rand_range(-half + 4, half - 4);
+      target[(axis + 2) % 3] += rand_range(-half + 4, half - 4);
+      distance = rand_range(256, 4095);
+      behind   = chance(60);
+      return exact_job(stimulus::new_ray_id(), target, axis, chance(50), chance(70) ? 0 : rand_range(-1, 1),
+                       chance(70) ? 0 : rand_range(-1, 1), rand_range(-3, 3), behind ? -distance : distance,
+                       rand_range(-4, 4), behind ? 32'hFF80_0000 : 32'd0, FP32_POS_INF, slot, any_hit);
+    endfunction
+
     static function int count_hits(logic [287:0] job);
       ray_consts_t ray;
       int          slot;
@@ -1258,6 +1352,7 @@ module curve_intersector_tb;
       case (leaf_kind[slot])
         LEAF_STACK:  return chance(40) ? stimulus::stack_job(slot, any_hit) : stimulus::aimed_job(slot, any_hit);
         LEAF_STRAND: return chance(70) ? stimulus::strand_job(slot, any_hit) : stimulus::aimed_job(slot, any_hit);
+        LEAF_NEAR:   return stimulus::near_job(slot, any_hit);
         default:     return stimulus::aimed_job(slot, any_hit);
       endcase
     endfunction
@@ -1530,6 +1625,20 @@ module curve_intersector_tb;
       int slot;
       slot = rand_range(0, 11);
       stimulus::queue_job((slot < 8) ? stimulus::strand_job(slot, chance(40)) : stimulus::any_job(slot, chance(40)), 0);
+    end
+    wait_idle();
+
+    // Distances one unit apart, behind the origin and ahead, and tiny
+    // triangles met from close by
+    stimulus::build_near(12);
+    stimulus::build_near(13);
+    stimulus::build_tiny(14);
+    stimulus::build_tiny(15);
+    wait_idle();
+    for (int n = 0; n < 320; n++) begin
+      int slot;
+      slot = rand_range(12, 15);
+      stimulus::queue_job(stimulus::any_job(slot, chance(50)), chance(80) ? 0 : rand_range(1, 6));
     end
     wait_idle();
     $display("jobs with equal distances %0d", tie_jobs);
