@@ -45,6 +45,7 @@
       "+test=shared +seed=5",
       "+test=range +seed=6",
       "+test=special +seed=7",
+      "+test=corners +seed=9",
       "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },

@@ -245,14 +245,15 @@ module tile_tb;
     items_checked++;
     if (found_seen !== head.model.found || t_seen !== head.model.t || u_seen !== head.model.u ||
         v_seen !== head.model.v) begin
-      report_error($sformatf({"item %0d: seen found %b t %h u %h v %h, model found %b t %h u %h v %h\n",
-                              "  p0 %h p1 %h p2 %h kz %0d swap %b org %h %h %h shear %h %h %h scale %h tmin %h tmax %h"},
-                             head.number, found_seen, t_seen, u_seen, v_seen,
-                             head.model.found, head.model.t, head.model.u, head.model.v,
-                             head.p0, head.p1, head.p2, head.ray.kz, head.ray.swap,
-                             head.ray.org_x, head.ray.org_y, head.ray.org_z,
-                             head.ray.shear_x, head.ray.shear_y, head.ray.shear_z, head.ray.scale,
-                             head.ray.tmin, head.ray.tmax));
+      // Joined as strings: Verilator reads a concatenated format as a number
+      report_error({$sformatf("item %0d: seen found %b t %h u %h v %h, model found %b t %h u %h v %h\n",
+                              head.number, found_seen, t_seen, u_seen, v_seen,
+                              head.model.found, head.model.t, head.model.u, head.model.v),
+                    $sformatf("  p0 %h p1 %h p2 %h kz %0d swap %b org %h %h %h shear %h %h %h scale %h tmin %h tmax %h",
+                              head.p0, head.p1, head.p2, head.ray.kz, head.ray.swap,
+                              head.ray.org_x, head.ray.org_y, head.ray.org_z,
+                              head.ray.shear_x, head.ray.shear_y, head.ray.shear_z, head.ray.scale,
+                              head.ray.tmin, head.ray.tmax)});
     end
     if (head.expect_found != EXPECT_ANY && head.model.found != head.expect_found[0]) begin
       report_error($sformatf("item %0d: model found %b where the case expects %0d",
@@ -559,6 +560,11 @@ module tile_tb;
         ray = base; ray.tmax = 32'h7FC0_0000;        add_item(corner[0], corner[1], corner[2], ray, EXPECT_MISS);
         ray = base; ray.tmin = 32'hFFC0_0001; ray.tmax = 32'hFFC0_0001;
         add_item(corner[0], corner[1], corner[2], ray, EXPECT_MISS);
+        // A negative NaN tmin and a positive NaN tmax order as the lowest and
+        // highest values, so only the NaN test makes these miss
+        ray = base; ray.tmin = 32'hFFC0_0000;        add_item(corner[0], corner[1], corner[2], ray, EXPECT_MISS);
+        ray = base; ray.tmin = 32'hFF80_0001;        add_item(corner[0], corner[1], corner[2], ray, EXPECT_MISS);
+        ray = base; ray.tmax = 32'h7F80_0001;        add_item(corner[0], corner[1], corner[2], ray, EXPECT_MISS);
         ray = base; ray.tmax = FP32_MAX;             add_item(corner[0], corner[1], corner[2], ray, EXPECT_HIT);
         ray = base; ray.tmin = 32'hFF7F_FFFF;        add_item(corner[0], corner[1], corner[2], ray, EXPECT_HIT);
       end
@@ -673,6 +679,307 @@ module tile_tb;
   endtask
 
   // ==========================================================================
+  // Directed arithmetic corners
+  // ==========================================================================
+
+  // Edge functions, determinant and depth as the Specification (Triangle
+  // Test) defines them, to check that a constructed case is what it claims
+  function automatic void tile_terms(input logic [47:0] p0, input logic [47:0] p1, input logic [47:0] p2,
+                                     input ray_consts_t ray, output wide_t edge_fn [3], output wide_t det,
+                                     output wide_t depth);
+    logic [47:0] vertex [3];
+    wide_t       sheared_x [3];
+    wide_t       sheared_y [3];
+    wide_t       rel_z [3];
+    int          kx;
+    int          ky;
+    vertex = '{p0, p1, p2};
+    axes(ray.kz, ray.swap, kx, ky);
+    for (int i = 0; i < 3; i++) begin
+      rel_z[i]     = (vertex_axis(vertex[i], int'(ray.kz)) <<< 3) - wide_t'($signed(ray.org_z));
+      sheared_x[i] = sat_signed(rne_shift((((vertex_axis(vertex[i], kx) <<< 3) - wide_t'($signed(ray.org_x))) <<< 20)
+                                          - wide_t'($signed(ray.shear_x)) * rel_z[i], 20), 21);
+      sheared_y[i] = sat_signed(rne_shift((((vertex_axis(vertex[i], ky) <<< 3) - wide_t'($signed(ray.org_y))) <<< 20)
+                                          - wide_t'($signed(ray.shear_y)) * rel_z[i], 20), 21);
+    end
+    edge_fn[0] = sheared_x[2] * sheared_y[1] - sheared_y[2] * sheared_x[1];
+    edge_fn[1] = sheared_x[0] * sheared_y[2] - sheared_y[0] * sheared_x[2];
+    edge_fn[2] = sheared_x[1] * sheared_y[0] - sheared_y[1] * sheared_x[0];
+    det        = edge_fn[0] + edge_fn[1] + edge_fn[2];
+    depth      = edge_fn[0] * rel_z[0] + edge_fn[1] * rel_z[1] + edge_fn[2] * rel_z[2];
+  endfunction
+
+  function automatic bit edges_pass(wide_t edge_fn [3]);
+    return (edge_fn[0] >= 0 && edge_fn[1] >= 0 && edge_fn[2] >= 0) ||
+           (edge_fn[0] <= 0 && edge_fn[1] <= 0 && edge_fn[2] <= 0);
+  endfunction
+
+  function automatic wide_t magnitude(wide_t x);
+    return (x < 0) ? -x : x;
+  endfunction
+
+  // Distance quotient s (Specification, Division), 25 fraction bits
+  function automatic wide_t distance_quotient(wide_t det_abs, wide_t depth_abs);
+    wide_t norm;
+    wide_t depth_norm;
+    wide_t recip;
+    wide_t correction;
+    int    index;
+    norm       = sat_unsigned(rne_shift(det_abs <<< (44 - lead_one(det_abs)), 21), 24);
+    depth_norm = sat_unsigned(rne_shift(depth_abs <<< (65 - lead_one(depth_abs)), 42), 24);
+    index      = int'(norm[22:17]);
+    recip      = wide_t'(seed_c0(index)) - rne_shift(wide_t'(seed_c1(index)) * rne_shift(wide_t'(norm[16:0]), 7), 16);
+    correction = (wide_t'(1) <<< 27) - rne_shift(norm * recip, 14);
+    return rne_shift(rne_shift(depth_norm * recip, 14) * correction, 27);
+  endfunction
+
+  // Vertex from ray-axis coordinates (along kx, ky, kz)
+  function automatic logic [47:0] ray_vertex(int x, int y, int z, logic [1:0] kz, logic swap);
+    int position [3];
+    int kx;
+    int ky;
+    axes(kz, swap, kx, ky);
+    position[kx]      = x;
+    position[ky]      = y;
+    position[int'(kz)] = z;
+    return pack_vertex(position[0], position[1], position[2]);
+  endfunction
+
+  function automatic ray_consts_t fixed_ray(int org_x, int org_y, int org_z, int shear_x, int shear_y,
+                                            logic [31:0] shear_z);
+    ray_consts_t ray;
+    ray.kz      = 2'(rand_range(0, 2));
+    ray.swap    = 1'(rand32());
+    ray.org_x   = 21'(org_x);
+    ray.org_y   = 21'(org_y);
+    ray.org_z   = 21'(org_z);
+    ray.shear_x = 22'(shear_x);
+    ray.shear_y = 22'(shear_y);
+    ray.shear_z = shear_z;
+    ray.scale   = 6'(rand_range(-4, 4));
+    ray.tmin    = 32'hFF80_0000;
+    ray.tmax    = FP32_POS_INF;
+    return ray;
+  endfunction
+
+  function automatic logic [31:0] random_sz();
+    return {1'b0, 8'(127 + rand_range(-6, 6)), 23'(rand32())};
+  endfunction
+
+  // Last case built, hit in any vertex order and either winding
+  ray_consts_t last_built;
+
+  function automatic void add_built_hit(logic [47:0] p [3]);
+    int order;
+    order = rand_range(0, 2);
+    if (chance(50)) add_item(p[order], p[(order + 1) % 3], p[(order + 2) % 3], last_built, EXPECT_HIT);
+    else add_item(p[order], p[(order + 2) % 3], p[(order + 1) % 3], last_built, EXPECT_HIT);
+  endfunction
+
+  // |det| of 1 to 4095, below the 64 that integer corners give without a
+  // shear. Sx = -1/8 and Sy = 1/64 map P0 + (0, 0, 1) to (1, 0) and P0 +
+  // (-m, 0, 8m) to (0, -m) in eighths, so det = m, and an origin depth units
+  // behind P0 puts P0 on the ray with T = m depth.
+  function automatic bit small_det_case(int m, int depth, output logic [47:0] p [3]);
+    wide_t edge_fn [3];
+    wide_t det;
+    wide_t depth_t;
+    int    x0;
+    int    y0;
+    int    z0;
+    x0 = rand_range(-30000 + m, 30000);
+    y0 = rand_range(-30000, 30000);
+    z0 = rand_range(-30000, 30000 - 8 * m);
+    last_built = fixed_ray(8 * x0 + int'(rne_shift(wide_t'(depth), 3)), 8 * y0 - int'(rne_shift(wide_t'(depth), 6)),
+                           8 * z0 - depth, -(1 << 17), 1 << 14, random_sz());
+    p[0] = ray_vertex(x0, y0, z0, last_built.kz, last_built.swap);
+    p[1] = ray_vertex(x0, y0, z0 + 1, last_built.kz, last_built.swap);
+    p[2] = ray_vertex(x0 - m, y0, z0 + 8 * m, last_built.kz, last_built.swap);
+    tile_terms(p[0], p[1], p[2], last_built, edge_fn, det, depth_t);
+    return magnitude(det) == wide_t'(m) && edges_pass(edge_fn) && depth_t == det * depth;
+  endfunction
+
+  // Leading ones of |det| at bits 0 to 11 and of |T| at bits 0 to 29
+  task automatic make_small_det();
+    logic [47:0] p [3];
+    int          m;
+    int          depth;
+    int          tries;
+    for (int det_bit = 0; det_bit <= 11; det_bit++) begin
+      for (int depth_bit = 0; depth_bit <= 18; depth_bit++) begin
+        for (int k = 0; k < 2; k++) begin
+          m = (det_bit == 1) ? 2 + k : rand_range(1 << det_bit, (2 << det_bit) - 1);
+          tries = 0;
+          do begin
+            depth = rand_range(1 << depth_bit, (2 << depth_bit) - 1);
+            tries++;
+          end while (!small_det_case(m, depth, p) && tries < 64);
+          if (tries == 64) report_error($sformatf("no small-det case for det %0d, depth bit %0d", m, depth_bit));
+          else add_built_hit(p);
+        end
+      end
+    end
+  endtask
+
+  // Right triangle of legs a and b across the ray axis, with no shear:
+  // det = 64 a b and T = det depth wherever the ray meets it
+  function automatic bit plane_case(int leg_a, int leg_b, int depth, logic [31:0] shear_z,
+                                    output logic [47:0] p [3]);
+    wide_t  edge_fn [3];
+    wide_t  det;
+    wide_t  depth_t;
+    int     x0;
+    int     y0;
+    int     z;
+    longint along_a;
+    longint along_b;
+    x0 = rand_range(-32768, 32767 - leg_a);
+    y0 = rand_range(-32768, 32767 - leg_b);
+    z  = rand_range(-30000, 30000);
+    along_a = longint'(rand_range(0, 8 * leg_a));
+    along_b = longint'(rand_range(0, int'(longint'(8 * leg_b) * (8 * leg_a - along_a) / (8 * leg_a))));
+    last_built = fixed_ray(8 * x0 + int'(along_a), 8 * y0 + int'(along_b), 8 * z - depth, 0, 0, shear_z);
+    p[0] = ray_vertex(x0, y0, z, last_built.kz, last_built.swap);
+    p[1] = ray_vertex(x0 + leg_a, y0, z, last_built.kz, last_built.swap);
+    p[2] = ray_vertex(x0, y0 + leg_b, z, last_built.kz, last_built.swap);
+    tile_terms(p[0], p[1], p[2], last_built, edge_fn, det, depth_t);
+    return edges_pass(edge_fn) && depth_t == det * depth && depth_t != 0;
+  endfunction
+
+  function automatic int random_bits(int bit_position);
+    return rand_range(1 << bit_position, (2 << bit_position) - 1);
+  endfunction
+
+  // Leading ones of |det| at bits 6 to 37 and of |T| up to bit 56
+  task automatic make_plane_leads();
+    logic [47:0] p [3];
+    int          bits_a;
+    for (int det_bit = 0; det_bit <= 30; det_bit++) begin
+      for (int depth_bit = 0; depth_bit <= 18; depth_bit++) begin
+        bits_a = (det_bit > 15) ? det_bit - 15 + rand_range(0, 30 - det_bit) : rand_range(0, det_bit);
+        if (!plane_case(random_bits(bits_a), random_bits(det_bit - bits_a), random_bits(depth_bit),
+                        random_sz(), p))
+          report_error($sformatf("no plane case for det bit %0d, depth bit %0d", det_bit, depth_bit));
+        else add_built_hit(p);
+      end
+    end
+  endtask
+
+  // Exact rounding ties of the FP32 distance. P = s sz_m (Specification,
+  // Distance in FP32) with its leading one at bit lead rounds at bit lead -
+  // 24. Choosing sz_m so that P's bits below that are exactly one half, with
+  // the kept LSB odd or even, tests ties to even in each of the three
+  // normalisations.
+  task automatic make_ties(int count);
+    logic [47:0]  p [3];
+    wide_t        edge_fn [3];
+    wide_t        det;
+    wide_t        depth;
+    wide_t        s;
+    wide_t        s_odd;
+    wide_t        low;
+    wide_t        high;
+    wide_t        sz_m;
+    wide_t        product;
+    wide_t        kept;
+    tile_result_t reference;
+    int           zeros;
+    int           round_bit;
+    int           step_log2;
+    int           bits_a;
+    int           det_bit;
+    int           made [3][2];
+    made = '{'{0, 0}, '{0, 0}, '{0, 0}};
+    for (int n = 0; n < count; n++) begin
+      det_bit = rand_range(0, 30);
+      bits_a  = (det_bit > 15) ? det_bit - 15 + rand_range(0, 30 - det_bit) : rand_range(0, det_bit);
+      if (!plane_case(random_bits(bits_a), random_bits(det_bit - bits_a), random_bits(rand_range(2, 18)),
+                      32'h3F80_0000, p)) continue;
+      tile_terms(p[0], p[1], p[2], last_built, edge_fn, det, depth);
+      s     = distance_quotient(magnitude(det), magnitude(depth));
+      zeros = 0;
+      while (s[zeros] == 1'b0) zeros++;
+      s_odd = s >>> zeros;
+      for (int lead = 47; lead <= 49; lead++) begin
+        for (int odd = 0; odd < 2; odd++) begin
+          // sz_m = 2^step_log2 times an odd k with s_odd k = 1 + 2 odd mod 4
+          round_bit = lead - 24;
+          step_log2 = round_bit - zeros;
+          if (step_log2 < 0) continue;
+          low  = (wide_t'(1) <<< lead) / s + 1;
+          if (low < (wide_t'(1) <<< 23)) low = wide_t'(1) <<< 23;
+          high = ((wide_t'(2) <<< lead) - 1) / s;
+          if (high >= (wide_t'(1) <<< 24)) high = (wide_t'(1) <<< 24) - 1;
+          low  = (low + (wide_t'(1) <<< step_log2) - 1) >>> step_log2;
+          high = high >>> step_log2;
+          if (high - low < 8) continue;
+          sz_m = low + wide_t'(rand_range(0, int'((high - low - 4) > 1000 ? 1000 : high - low - 4)));
+          while (sz_m[0] == 1'b0 || ((s_odd * sz_m) & 3) != wide_t'(1 + 2 * odd)) sz_m++;
+          sz_m    = sz_m <<< step_log2;
+          product = s * sz_m;
+          last_built.shear_z = {1'b0, 8'(127 + rand_range(-4, 4)), sz_m[22:0]};
+          reference = triangle_test(p[0], p[1], p[2], last_built);
+          kept = (product >>> (round_bit + 1)) + wide_t'(odd);
+          if (lead_one(product) != lead || product[round_bit] != 1'b1 ||
+              (product & ((wide_t'(1) <<< round_bit) - 1)) != 0 || !reference.found ||
+              reference.t[22:0] != kept[22:0])
+            report_error($sformatf("tie case %0d: s %h sz_m %h product %h, model t %h", n, s, sz_m, product,
+                                   reference.t));
+          add_built_hit(p);
+          made[lead - 47][odd]++;
+        end
+      end
+    end
+    for (int lead = 47; lead <= 49; lead++) begin
+      for (int odd = 0; odd < 2; odd++) begin
+        $display("ties with P's leading one at bit %0d, kept LSB %0d: %0d", lead, odd, made[lead - 47][odd]);
+        if (made[lead - 47][odd] < count / 8) report_error("too few tie cases");
+      end
+    end
+  endtask
+
+  // Corners of triangles whose |det| has 25 or more leading ones: the
+  // normalised determinant and the weight of the hit corner round up to
+  // 2^24 and saturate to 0xFFFFFF
+  task automatic make_saturating(int rounds);
+    logic [47:0] p [3];
+    wide_t       edge_fn [3];
+    wide_t       det;
+    wide_t       depth_t;
+    int          corner;
+    int          depth;
+    int          leg_a;
+    int          leg_b;
+    int          x [3];
+    int          y [3];
+    int          z;
+    for (int n = 0; n < rounds; n++) begin
+      for (int bits_a = 12; bits_a <= 15; bits_a++) begin
+        for (int bits_b = 25 - bits_a; bits_b <= 15; bits_b++) begin
+          // Legs (2^a, 1) and (1, 2^b): det = 64 (2^(a+b) - 1)
+          leg_a = 1 << bits_a;
+          leg_b = 1 << bits_b;
+          x[1]  = rand_range(-32768, 32767 - leg_a);
+          y[1]  = rand_range(-32768, 32766 - leg_b);
+          z     = rand_range(-30000, 30000);
+          x[0]  = x[1] + leg_a;
+          y[0]  = y[1] + 1;
+          x[2]  = x[1] + 1;
+          y[2]  = y[1] + leg_b;
+          corner = n % 3;
+          depth  = random_bits(rand_range(0, 18));
+          last_built = fixed_ray(8 * x[corner], 8 * y[corner], 8 * z - depth, 0, 0, random_sz());
+          for (int i = 0; i < 3; i++) p[i] = ray_vertex(x[i], y[i], z, last_built.kz, last_built.swap);
+          tile_terms(p[0], p[1], p[2], last_built, edge_fn, det, depth_t);
+          if (magnitude(det) != 64 * ((wide_t'(1) <<< (bits_a + bits_b)) - 1) || edge_fn[corner] != det)
+            report_error($sformatf("saturating case %0d: det %0d, edge_fn %0d", n, det, edge_fn[corner]));
+          add_built_hit(p);
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -729,6 +1036,13 @@ module tile_tb;
       end
       "special": begin
         make_special(600);
+        wait_drained();
+      end
+      "corners": begin
+        make_small_det();
+        make_plane_leads();
+        make_ties(150);
+        make_saturating(6);
         wait_drained();
       end
       "reset": begin
