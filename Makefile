@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : synthesis to placement of the tile and the top
+# Makefile : synthesis to GDS of the tile and the top
 # ==============================================================================
 
 include tools/flow.mk
@@ -10,7 +10,9 @@ TILE := $(FLOW_BUILD)/triangle_tile
 TOP  := $(FLOW_BUILD)/curve_intersector
 
 .PHONY: synth-tile synth-top place-tile place-top views-tile pictures \
-        def-tile netlist-top early-tile early-top check-tile check-top equivalence-tile ci-tile
+        def-tile netlist-top early-tile early-top check-tile check-top equivalence-tile ci-tile \
+        cts-tile grt-tile route-tile final-tile gds-tile layout-tile \
+        cts-top grt-top route-top final-top gds-top layout-top
 
 # ------------------------------------------------------------------------------
 # Levels
@@ -18,9 +20,28 @@ TOP  := $(FLOW_BUILD)/curve_intersector
 synth-tile: $(TILE)/synth/netlist.v
 synth-top:  $(TOP)/synth/netlist.v
 place-tile: $(TILE)/placed.def
-views-tile: $(TILE_VIEWS)/triangle_tile_slow.lib
 place-top:  $(TOP)/placed.def
-pictures:   $(TILE)/layout.png $(TOP)/layout.png
+pictures:   $(TILE)/layout.png $(TOP)/layout.png $(TILE)/final.png $(TOP)/final.png $(TOP)/congestion.png
+
+# ------------------------------------------------------------------------------
+# Stages after placement
+# ------------------------------------------------------------------------------
+# Each stage goes on from the database of the one before, and runs only when
+# that database, its own settings or its hooks have changed.
+cts-tile:    $(TILE_RESULTS)/4_cts.odb
+grt-tile:    $(TILE_RESULTS)/5_1_grt.odb
+route-tile:  $(TILE_RESULTS)/5_2_route.odb
+final-tile:  $(TILE_RESULTS)/6_final.odb
+gds-tile:    $(TILE_RESULTS)/6_final.gds
+views-tile:  $(TILE_VIEW_FILES)
+layout-tile: gds-tile views-tile $(TILE)/final.png
+
+cts-top:     $(TOP_RESULTS)/4_cts.odb
+grt-top:     $(TOP_RESULTS)/5_1_grt.odb
+route-top:   $(TOP_RESULTS)/5_2_route.odb
+final-top:   $(TOP_RESULTS)/6_final.odb
+gds-top:     $(TOP_RESULTS)/6_final.gds
+layout-top:  gds-top $(TOP)/final.png $(TOP)/congestion.png
 
 # ------------------------------------------------------------------------------
 # Early sign-off of constraints and taps

@@ -28,6 +28,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     # Scan shift and test mode are off in functional mode.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    # Both switch only under the shift clock, eleven times slower, so in the
+    # flow their setup gets that period and repair spends nothing on them.
+    # Into the APB domain the crossing's bound would win over the multicycle
+    # path, so a bound of one shift period stands there.
+    set_multicycle_path -setup 11 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode}]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 }
 
 # ------------------------------------------------------------------------------

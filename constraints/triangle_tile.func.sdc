@@ -23,6 +23,11 @@ set_timing_derate -late  1.05 -net_delay
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     # Scan shift is off in functional mode.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en switches only under the shift clock, eleven times slower, so
+    # in the flow its setup gets that period and repair spends nothing on it.
+    set_multicycle_path -setup 11 -from [get_ports scan_en]
+    set_multicycle_path -hold 10 -from [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------------------

@@ -13,6 +13,7 @@ export DESIGN_NICKNAME      = curve_intersector
 export PLATFORM             = asap7
 export VERILOG_FILES        = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/curve_intersector.func.sdc
+export FLOW_SDC             = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Libraries and macros
@@ -20,18 +21,25 @@ export SDC_FILE             = $(PROJECT_ROOT)/constraints/curve_intersector.func
 export CORNER               = WC
 export ASAP7_USE_VT         = LVT RVT SLVT
 
-# The tile's abstract, slow view and cell area come from its placed layout.
+# The tile's abstract, timing views, stream and cell area come from its
+# routed layout. The SRAM has one (typical) view, used at both corners.
+SRAM_VIEW                   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS      = $(TILE_VIEWS)/triangle_tile.lef \
                               $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
-export ADDITIONAL_LIBS      = $(TILE_VIEWS)/triangle_tile_slow.lib \
-                              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LIBS      = $(TILE_VIEWS)/triangle_tile_slow.lib $(SRAM_VIEW)
+export ADDITIONAL_GDS       = $(TILE_VIEWS)/triangle_tile.gds
 export TILE_CELL_AREA       = $(shell cat $(TILE_VIEWS)/cell_area.txt)
+
+# Repair works at the slow and the fast corner.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/triangle_tile_slow.lib $(SRAM_VIEW)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/triangle_tile_fast.lib $(SRAM_VIEW)
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/curve_intersector/floorplan.tcl
-export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/curve_intersector/floorplan_clocks.tcl
 export IO_CONSTRAINTS       = $(FLOW_DIR)/curve_intersector/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/curve_intersector/macros.tcl
 export PDN_TCL              = $(FLOW_DIR)/curve_intersector/pdn.tcl
@@ -56,3 +64,10 @@ export SCAN_MAX_LENGTH      = 2000
 export SCAN_ASYNC_PORTS     = rst_n presetn
 
 export SKIP_REPORT_METRICS  = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------------------
+include $(FLOW_DIR)/curve_intersector/clock.mk
+include $(FLOW_DIR)/curve_intersector/route.mk
+include $(FLOW_DIR)/curve_intersector/finish.mk

@@ -58,7 +58,7 @@ set content    [expr {$cell_area + $tile_cells + $sram_area}]
 # height that holds an upright SRAM and its halo, and the channel width
 # between tile columns then meets the utilisation, within 4 to 10 um. Where
 # the channel reaches 10 um, the spine grows instead. Tile columns start on a
-# multiple of 0.144 um (three M5 and four M3 tracks), so the tile pins stay on
+# multiple of 0.144 um (three M5 tracks), so the tile pins stay on
 # the top's tracks; the margin in x (0.864 um) is such a multiple too.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]

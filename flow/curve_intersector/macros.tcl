@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # Tile i sits in column i/2, in the north row for even i and the south row
 # for odd i. The outline leaves the channel between columns and the spine
 # between rows.
-# The column pitch is a multiple of 0.144 um (three M5 and four M3 tracks),
+# The column pitch is a multiple of 0.144 um (three M5 tracks),
 # so that the pins of every copy stay on the top's tracks.
 set columns [expr {[llength $tiles] / 2}]
 set channel [expr {($core_width - $columns * $tile_width) / ($columns - 1)}]
@@ -53,6 +53,28 @@ foreach tile $tiles {
     set y [expr {$row eq "south" ? $core_y : $core_y + $tile_height + $spine}]
     place_macro -macro_name [$tile getName] -location [list $x $y] \
         -orientation [dict get $orientation $row,$parity] -exact
+}
+
+# ------------------------------------------------------------------------------
+# Channels
+# ------------------------------------------------------------------------------
+# The placer filled the 10 um channel at the centre of the north row with the
+# fill port's input buffers, the fill registers and their hold buffers, some
+# 3,900 cells, and global routing could not get the fill bus through it. Soft
+# blockages keep global placement out of every channel, so the top's logic
+# stays in the spine, and repair may still put its repeaters there.
+set blockages 0
+for {set column 0} {$column < $columns - 1} {incr column} {
+    set x_low  [expr {$core_x + $column * $pitch + $tile_width}]
+    set x_high [expr {$x_low + $channel}]
+    foreach {y_low y_high} [list $core_y [expr {$core_y + $tile_height}] \
+                                 [expr {$core_y + $tile_height + $spine}] [expr {$core_y + $core_height}]] {
+        set blockage [odb::dbBlockage_create $block \
+                          [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+                          [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]]
+        $blockage setSoft
+        incr blockages
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -87,4 +109,5 @@ foreach inst [concat $tiles $srams] {
     puts [format "Macro %-40s %-5s at %9.3f %9.3f" [$inst getName] [$inst getOrient] \
               [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
-puts [format "Macro pitch %.3f um, channel %.3f um, spine %.3f um, strip %.1f um" $pitch $channel $spine $strip]
+puts [format "Macro pitch %.3f um, channel %.3f um, spine %.3f um, strip %.1f um, %d channel blockages" \
+          $pitch $channel $spine $strip $blockages]

@@ -13,12 +13,18 @@ export DESIGN_NICKNAME      = triangle_tile
 export PLATFORM             = asap7
 export VERILOG_FILES        = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/triangle_tile.func.sdc
+export FLOW_SDC             = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
 export CORNER               = WC
 export ASAP7_USE_VT         = LVT RVT SLVT
+
+# Repair works at the slow and the fast corner.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -42,3 +48,10 @@ export REPAIR_BARRED        = *_ASAP7_75t_SL
 export SCAN_CHAINS          = clk 0 4
 
 export SKIP_REPORT_METRICS  = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------------------
+include $(FLOW_DIR)/triangle_tile/clock.mk
+include $(FLOW_DIR)/triangle_tile/route.mk
+include $(FLOW_DIR)/triangle_tile/finish.mk

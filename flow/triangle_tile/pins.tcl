@@ -9,17 +9,17 @@
 # the end nearest the bank's logic strip. The vertex group comes first, above
 # the SRAM pin edge, then the constants, the hit outputs and the controls.
 
-# Pins alternate between M5 and M3, so each layer has a pin every 0.144 um,
-# which is three M5 tracks and four M3 tracks. Each group returns the x at
-# which the next one starts, 1 um further west.
+# Every pin is on M5, two tracks apart. The die width is 0.024 um past a
+# multiple of the M5 pitch, so the pins of a mirrored copy fall on the top's
+# M5 tracks too. M3 pins cannot do that: no die width puts the M3 and M5
+# tracks of a mirrored copy on the top's at the same time. Each group returns
+# the x at which the next one starts, 1 um further west.
 proc place_group {east_end ports} {
-    set pin_step 0.072
-    set layers   {M5 M3}
+    set pin_step 0.096
     set index 0
     foreach port $ports {
         set x [expr {$east_end - $index * $pin_step}]
-        place_pin -pin_name $port -layer [lindex $layers [expr {$index % 2}]] \
-            -location [list $x 0] -force_to_die_boundary
+        place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary
         incr index
     }
     expr {$east_end - $index * $pin_step - 1.0}

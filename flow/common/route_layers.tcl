@@ -1,0 +1,16 @@
+# ==============================================================================
+# route_layers.tcl : routing layers and capacity before global route
+# ==============================================================================
+
+# ROUTE_ADJUSTMENTS pairs each layer with the share of its capacity that the
+# global router keeps back for the detailed router.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# The last steps of setup repair move clock tree cells. After global route
+# that undid the hold of over a thousand scan paths, which then took 2,000
+# hold buffers, so they are left out at this stage.
+set ::env(SKIP_LAST_GASP) 1

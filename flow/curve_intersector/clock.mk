@@ -1,0 +1,34 @@
+# ==============================================================================
+# clock.mk : top clock trees, SRAM clocks and repair
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+# LVT buffers, BUFx12f at the root and in the trunks. The builder balances
+# the tile clock pins against the top's registers with the tile's insertion
+# delay from its timing view. The trunks get their rule from the hook below,
+# so the builder adds none.
+export PRE_CTS_TCL          = $(FLOW_DIR)/curve_intersector/clock_sram_detach.tcl
+export CTS_ARGS             = -root_buf BUFx12f_ASAP7_75t_L \
+                              -tree_buf BUFx12f_ASAP7_75t_L \
+                              -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+                              -max_skew 30 \
+                              -max_slew 70 \
+                              -apply_ndr none
+
+# ------------------------------------------------------------------------------
+# SRAM clocks and trunks
+# ------------------------------------------------------------------------------
+export POST_CTS_TCL         = $(FLOW_DIR)/curve_intersector/clock_sram_attach.tcl
+export SRAM_CLOCK_LEAD      = 60
+export SRAM_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Repair on the trees
+# ------------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The SRAM inputs keep 50 ps of hold by skew, not by margin.
+export HOLD_SLACK_MARGIN    = 5
+export SETUP_SLACK_MARGIN   = 0

@@ -1,0 +1,18 @@
+# ==============================================================================
+# route.mk : top global and detailed routing
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Signals use M2 to M7 and the clock trunks M4 to M7. Over an SRAM only M6
+# runs east and west, which the spine's track budget counts in full.
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTE_ADJUSTMENTS    = M2 0.45  M3 0.20  M4 0.20  M5 0.20  M6 0.10  M7 0.10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_figures.tcl
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
