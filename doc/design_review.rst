@@ -75,7 +75,7 @@ The faults found in the plan are listed below.
        crosses each SRAM column, and the fill bus runs over the north tile
        row. The spine needs about 55% of its tracks.
      - The top's global route, with the congestion at each SRAM column in the
-       Run Records (not run yet)
+       Run Records (run, still overflowing)
    * - 5:2 at 52% leaves a 42 um spine, below the 46.8 um SRAM, and an SRAM
        turned R90 breaks the V4 cut spacing on its 48 nm pin pitch.
      - medium
@@ -96,8 +96,8 @@ The faults found in the plan are listed below.
      - medium
      - ``clk`` enters at the centre of the south edge, and a balanced tree
        from the spine centre reaches every group at matched delay.
-     - The ``clocks`` check of the top's sign-off and the port skew script
-       (not run yet)
+     - The ``clocks`` check of the top's sign-off and the clock report of the
+       Project Checks (not run yet, the top is not routed)
 
 3. Second Review of the Plan
 ============================
