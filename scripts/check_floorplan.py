@@ -172,7 +172,7 @@ def synthesized_area(netlist_path, lef):
     return area, count
 
 
-def check_outline(report, design, lef, level, tile_design, netlist_path):
+def check_outline(report, design, lef, level, tile_design, netlist_path, tile_area=None):
     core = core_box(design, lef)
     width = design.microns(core[2] - core[0])
     height = design.microns(core[3] - core[1])
@@ -188,10 +188,13 @@ def check_outline(report, design, lef, level, tile_design, netlist_path):
     if level == "top":
         tiles = [c for c in design.components.values() if c.master == TILE_MASTER]
         srams = [c for c in design.components.values() if SRAM_MASTER.fullmatch(c.master)]
-        tile_area, _ = cell_area(tile_design, lef)
+        source = "given"
+        if tile_area is None:
+            tile_area, _ = cell_area(tile_design, lef)
+            source = f"from {tile_design.path}"
         sram_area = sum(lef.macros[c.master].width * lef.macros[c.master].height for c in srams)
         inner = len(tiles) * tile_area + sram_area
-        report.figure("tile cells", f"{len(tiles)} x {tile_area:.0f} um2", f"from {tile_design.path}")
+        report.figure("tile cells", f"{len(tiles)} x {tile_area:.0f} um2", source)
         report.figure("SRAMs", f"{len(srams)}, {sram_area:.0f} um2")
         target, aspect, aspect_target, band = TOP_UTILIZATION, width / height, TOP_ASPECT, TOP_ASPECT_BAND
     else:
@@ -700,6 +703,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tile-def")
+    parser.add_argument("--tile-area", type=float, help="cell area of one tile in um2, taps and fill excluded")
     arguments = parser.parse_args()
 
     report = Report()
@@ -712,13 +716,14 @@ def main():
             if section not in design.sections:
                 raise ParseError(f"{arguments.def_path}: no {section} section")
         tile_design = None
-        if arguments.level == "top":
+        if arguments.level == "top" and arguments.tile_area is None:
             if not arguments.tile_def:
-                raise ParseError("the top needs --tile-def for the tiles' cell area")
+                raise ParseError("the top needs --tile-def or --tile-area for the tiles' cell area")
             tile_design = physical.read_def(arguments.tile_def)
         print(f"Floorplan check of {design.name} ({arguments.level}) from {arguments.def_path}")
 
-        core = check_outline(report, design, lef, arguments.level, tile_design, arguments.netlist)
+        core = check_outline(report, design, lef, arguments.level, tile_design, arguments.netlist,
+                             arguments.tile_area)
         if arguments.level == "top":
             check_macros(report, design, lef, settings, core)
             check_pins_top(report, design, lef)

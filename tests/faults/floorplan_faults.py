@@ -242,6 +242,8 @@ def run_check(folder, level, layout_path, settings, netlist, arguments, expected
                "--lef", *arguments.lef, "--liberty", *arguments.liberty]
     if level == "top":
         command += ["--tile-def", arguments.tile_def]
+        if arguments.tile_area is not None:
+            command += ["--tile-area", str(arguments.tile_area)]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
         output = result.stdout + result.stderr
@@ -262,6 +264,7 @@ def main():
     parser = argparse.ArgumentParser(description="Plant floorplan faults and run the check on each")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--tile-area", type=float)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-settings", required=True)
     parser.add_argument("--top-settings", required=True)
