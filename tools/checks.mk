@@ -17,6 +17,9 @@ LIB_DIR         ?= $(PLATFORM_DIR)/lib/NLDM
 SRAM            ?= fakeram7_64x256
 TILE_VIEWS      ?= $(FLOW_BUILD)/triangle_tile/views
 
+# The top's outline counts the tiles at their routed cell area, as its floorplan does
+TILE_AREA_FILE  ?= $(TILE_VIEWS)/cell_area.txt
+
 check_results    = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 corner_libs      = $(foreach vt,L R SL,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
                      $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)VT_$(1)_nldm_*.lib*)))
@@ -55,13 +58,13 @@ check-floorplan-tile:
 
 check-floorplan-top:
 	$(call checked,floorplan_top,$(PYTHON) scripts/check_floorplan.py --level top \
-	  --def $(TOP_DEF) --tile-def $(TILE_DEF) --netlist $(TOP_NETLIST) \
+	  --def $(TOP_DEF) --tile-def $(TILE_DEF) --tile-area $$(cat $(TILE_AREA_FILE)) --netlist $(TOP_NETLIST) \
 	  --settings flow/curve_intersector/config.mk \
 	  --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) --liberty $(CHECK_SLOW_LIBS))
 
 check-floorplan-faults:
 	$(call checked,floorplan_faults,$(PYTHON) tests/faults/floorplan_faults.py \
-	  --work $(CHECKS)/faults --tile-def $(TILE_DEF) --top-def $(TOP_DEF) \
+	  --work $(CHECKS)/faults --tile-def $(TILE_DEF) --tile-area $$(cat $(TILE_AREA_FILE)) --top-def $(TOP_DEF) \
 	  --tile-settings flow/triangle_tile/config.mk --top-settings flow/curve_intersector/config.mk \
 	  --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	  --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) --liberty $(CHECK_SLOW_LIBS) \
