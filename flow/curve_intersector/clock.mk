@@ -29,6 +29,10 @@ export SRAM_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The SRAM inputs keep 50 ps of hold by skew, not by margin.
-export HOLD_SLACK_MARGIN    = 5
-export SETUP_SLACK_MARGIN   = 0
+# The SRAM inputs keep 50 ps of hold by skew, not by margin. On the
+# extracted wires the register at the mean clock arrival moved, and the fill
+# inputs, behind their clock gate, lost 10 ps of hold at the fast corner,
+# while the tile outputs into the bank nodes lost 18 ps of setup against
+# the global routes. Both margins cover that.
+export HOLD_SLACK_MARGIN    = 12
+export SETUP_SLACK_MARGIN   = 20

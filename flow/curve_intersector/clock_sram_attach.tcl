@@ -56,7 +56,7 @@ puts "SRAM clocks: [dict size $nodes] nodes of the register tree"
 # ------------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own near its clock pin, fed from a node of
 # the tree within 150 um. The first try assumes 40 ps for the buffer and its
-# wires; each later try takes the delay just measured and moves the buffer's
+# wires. Each later try takes the delay just measured and moves the buffer's
 # input to the latest node that is early enough. A chain of up to three more
 # buffers makes up what is still missing.
 proc pick_node {nodes target delay x y} {

@@ -6,9 +6,13 @@
 # Global route
 # ------------------------------------------------------------------------------
 # Signals use M2 to M7 and the clock trunks M4 to M7. Over an SRAM only M6
-# runs east and west, which the spine's track budget counts in full.
+# runs east and west, which the spine's track budget counts in full. The
+# top's cells fill about a third of the spine's rows, half the tile's
+# density, so M2 keeps back less for pin access than in the tile. At 0.45
+# it overflowed by one or two tracks along the SRAM pin edges, where every
+# M4 track ends on a pin and the escapes share M2.
 export MIN_CLK_ROUTING_LAYER = M4
-export ROUTE_ADJUSTMENTS    = M2 0.45  M3 0.20  M4 0.20  M5 0.20  M6 0.10  M7 0.10
+export ROUTE_ADJUSTMENTS    = M2 0.35  M3 0.20  M4 0.20  M5 0.20  M6 0.10  M7 0.10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_figures.tcl
 
