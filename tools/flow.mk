@@ -138,7 +138,7 @@ $(FLOW_BUILD)/$(1)/congestion.png: $(call results,$(1))/5_1_grt.odb tools/conges
 	$$(call stage,$(1),run RUN_SCRIPT=$(CURDIR)/tools/congestion_report.tcl RUN_LOG_NAME_STEM=congestion,congestion)
 	grep -E "GRT-904|routable" $(FLOW_BUILD)/$(1)/congestion.log
 	cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call results,$(1))/5_1_grt.def \
-	  PICTURE_PNG=congestion_full.png PICTURE_MARKERS=$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/congestion_map.rpt \
+	  PICTURE_PNG=congestion_full.png PICTURE_MARKERS=$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/congestion_post_repair_timing.rpt \
 	  PICTURE_WIDTH=$$(if $$(filter curve_intersector,$(1)),1800,560) PICTURE_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" \
 	  $$(PICTURE) -exit -no_splash $(CURDIR)/flow/common/congestion.tcl > picture_congestion.log 2>&1 \
 	  || (tail picture_congestion.log; false)
