@@ -7,3 +7,19 @@ place_01,2026-12-22,triangle_tile,placement,24.1,0,,,,4242,29612,8d6971c,ideal c
 place_01,2026-12-22,curve_intersector,placement,-15.0,-355.5,,,,7539,51347,8d6971c,tile outputs into the bank nodes; 28000 repeaters on the spine
 tile_signoff_01,2026-12-23,triangle_tile,signoff,26.7,0,6.9,0,0,4423,31455,8779ab2,25 of 27 checks pass; scan_out[1] unbuffered; no record
 tile_signoff_02,2026-12-23,triangle_tile,signoff,26.7,0,6.9,0,0,4423,31455,4e6cd25,figures recorded; 26 of 27 checks pass; scan_out[1] unbuffered (pending)
+tile_layout_01,2026-12-23,triangle_tile,global route,6.8,0.0,8.4,11002,,4442,31776,cb8cc76,first tree and global route; M3 and M5 kept back 0.30 and overflowed
+tile_layout_02,2026-12-23,triangle_tile,global route,10.0,0.0,10.0,1193,,4549,33160,cb8cc76,placement density 0.62 for 0.66; no gain and 1400 more buffers; reverted
+tile_layout_03,2026-12-23,triangle_tile,GDS,19.2,0.0,6.5,34,0,4423,31500,cb8cc76,M3 and M5 at 0.10; last setup steps off after global route; hold margin 6 ps
+tile_layout_04,2026-12-23,triangle_tile,views,18.9,0.0,8.0,7,0,4423,31455,cb8cc76,scan_en multicycle in the flow; pins on M5; views one corner a session
+tile_layout_05,2026-12-23,triangle_tile,views,18.7,0.0,8.7,7,0,4423,31455,707d5dc,constraints read again on global routes and extracted wires; sign-off slack +26.7/+7.8 ps
+top_layout_01,2026-12-23,curve_intersector,clock tree,-314.5,-11732.2,7.8,,,6919,45170,cb8cc76,early tile views; scan_en into tile scan_en timed at 909 ps; SRAM leads -25 to +12 ps
+top_layout_02,2026-12-23,curve_intersector,clock tree,-12.4,-287.7,7.4,,,6947,45478,cb8cc76,scan_en multicycle; SRAM clocks attached by measured delay; leads 37 to 59 ps
+top_layout_03,2026-12-23,curve_intersector,clock tree,-48.2,-2835.7,6.0,,,6986,47914,cb8cc76,multicycle in the constraints and a new placement; early tile views
+top_layout_04,2026-12-23,curve_intersector,global route (failed),-11.0,-184.3,7.3,28483,,7041,46588,cb8cc76,routed tile views; tile pins early before the tree; centre channel held 3873 cells; GRT-0232
+top_layout_05,2026-12-23,curve_intersector,global route,-236.3,-13049.5,-1.7,497,,10233,74996,a917d3a,soft blockages in the channels; repair added 33142 buffers against neighbours
+top_layout_06,2026-12-23,curve_intersector,global route,-48.3,-2548.7,9.7,48,,6644,43316,a917d3a,buffers against neighbours off at both levels
+top_layout_07,2026-12-23,curve_intersector,global route,-19.3,-25.0,5.6,673,,6381,41629,707d5dc,constraints read again after global route; M4 region kept in full at SRAM pin edges
+top_layout_08,2026-12-23,curve_intersector,global route,-28.8,-254.7,-8.3,1938,,6201,40141,707d5dc,region strips 12 um with M2 0.3 cut capacity instead; reverted
+top_layout_09,2026-12-23,curve_intersector,global route,-7.9,-12.9,0.2,75,,6288,40685,707d5dc,region strips removed
+top_layout_10,2026-12-23,curve_intersector,GDS,-17.4,-210.1,-5.3,41,0,6329,41280,707d5dc,M2 keeps back 0.35 at the top; tile outputs into bank 2 node miss setup; fill inputs miss hold at FF
+top_layout_11,2026-12-23,curve_intersector,GDS,7.6,0.0,-9.5,25,0,6320,40992,4e6cd25,hold margin 12 and setup margin 20 ps; nine fill inputs miss hold at FF by up to 9.5 ps

@@ -2,14 +2,14 @@
 .. tile_layout.rst : tile runs from placement to GDS and views
 .. ============================================================================
 
-==========================
+======================
 Tile: Placement to GDS
-==========================
+======================
 
 The tile was taken from its placement (about 29,700 cells, WNS +24 ps at SS)
 through the clock tree, global and detailed routing, fill and the final report
 to GDS, and its abstract and its SS, TT and FF timing views were written from
-the routed database. Runs tile-01 to tile-04 in ``runs.csv`` belong here.
+the routed database. Runs tile_layout_01 to tile_layout_05 in ``runs.csv`` belong here.
 
 1. Pins on M5
 =============
@@ -24,7 +24,7 @@ multiple of the M5 pitch. The pins take 47 um of the 69 um edge.
 2. Global route
 ===============
 
-The first tree (tile-01) met setup and hold, but global route left 11,002
+The first tree (tile_layout_01) met setup and hold, but global route left 11,002
 tracks over the adjusted capacity on 9,380 gcell edges, all on M3 and M5, with
 every edge still holding free tracks.
 
@@ -43,7 +43,7 @@ the detailed router needs: the router's own check found the worst spot at
 now keep back 0.10, M4 0.20 and M2, which carries the cells' pin access,
 0.45.
 
-A lower placement density (0.62 in place of 0.66, tile-02) was tried first,
+A lower placement density (0.62 in place of 0.66, tile_layout_02) was tried first,
 because the placement picture showed empty holes in the core. Overflow did
 not fall (1,058 tracks), and the run drew 1,400 more buffers, so the density
 went back to 0.66.
@@ -61,13 +61,15 @@ The flow leaves ``scan_en`` free so that hold repair sees the shift paths, so
 it also timed ``scan_en`` at the 909 ps clock. It switches only under the
 10 ns shift clock, so in the flow (``FLOW_SCAN_FREE``) its setup now gets an
 11-cycle multicycle path. Sign-off does not see the exception, and the
-timing views are written from constraints without it (tile-04).
+timing views are written from constraints without it (tile_layout_04).
 
 4. Results
 ==========
 
-The figures of the last run (tile-04) are listed below, slack in ps at the
-slow (SS) and fast (FF) corners, area in um2 without taps and fill.
+The figures of the last run (tile_layout_05, the same layout as tile_layout_04 with the
+constraints read again on the global routes and the extracted wires) are
+listed below, slack in ps at the slow (SS) and fast (FF) corners, area in
+um2 without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -98,13 +100,18 @@ slow (SS) and fast (FF) corners, area in um2 without taps and fill.
      - 
      - 4423
    * - Final
-     - +18.9
+     - +18.7
      - 0
-     - +12.8
-     - +8.0
+     - +12.5
+     - +8.7
      - 
      - 0
      - 4423
+
+Sign-off's slack check (``--only slack,electrical``) on this layout passed
+with 26.7 ps of setup and 7.8 ps of hold. Its electrical check left one item
+open, ``scan_out[1]`` without a port buffer, which is already listed as
+pending.
 
 The stages compare with the first run through global route as follows.
 
@@ -113,8 +120,8 @@ The stages compare with the first run through global route as follows.
    :widths: 40 30 30
 
    * - Figure
-     - tile-01
-     - tile-04
+     - tile_layout_01
+     - tile_layout_05
    * - Global route overflow (tracks)
      - 11,002
      - 7
@@ -128,11 +135,12 @@ The stages compare with the first run through global route as follows.
      - not run
      - 0
 
-The tree has 280 buffers (BUFx4 to BUFx12f, LVT), a latency of 214 to 233 ps
-at SS and 18 ps of skew by the builder's count. Its insertion delay in the
-timing views is 215 ps (SS), 164 ps (TT) and 136 ps (FF). SLVT is 21.6% of
-the cells. Each stage after placement takes 10 to 25 s on 8 threads and
-about 1 GB; the whole tile, placement included, takes under 3 minutes.
+The tree has 280 buffers (BUFx4 to BUFx12f, LVT). On the extracted wires its
+latency is 223 to 254 ps at SS (mean 244 ps), 32 ps of skew, and the port
+registers lie within 21 ps of the mean. Its insertion delay in the timing
+views is 215 ps (SS), 164 ps (TT) and 136 ps (FF). SLVT is 21.6% of the
+cells. Placement takes 38 s, and each later stage 5 to 18 s on 8 threads and
+about 1 GB.
 
 5. Open
 =======
@@ -140,5 +148,5 @@ about 1 GB; the whole tile, placement included, takes under 3 minutes.
 The final report's static drop is 10% of the supply, against 1.0% for the
 tile. It assumes the tool's default activity (141 mW for one tile, 89% of it
 in logic) and one feed point every 140 um. With every M5 pin fed it is 6.2%.
-Sign-off's drop, at the workload's activity, was not run. The equivalence of
-the routed netlist and sign-off of the tile were not run.
+Sign-off's drop, at the workload's activity, was not run, and neither were
+the equivalence of the routed netlist, DRC and LVS.
