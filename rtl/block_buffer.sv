@@ -8,7 +8,6 @@ module block_buffer #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      ready_rst_n,
-  input  logic                      test_enable,
 
   input  logic                      fill_valid,
   output logic                      fill_ready,
@@ -50,22 +49,19 @@ module block_buffer #(
   // Fill buffer
   // ==========================================================================
 
-  // One entry, which drives the write data of every SRAM directly
-  logic         fill_clk;
+  // One entry, which drives the write data of every SRAM directly. These are
+  // the fill port's registers, so they stay on the ungated clock: behind a
+  // clock gate they were clocked late against the port's budget and missed
+  // hold at the fast corner.
   logic [7:0]   fill_addr_q;
   logic [511:0] fill_data_q;
   logic         fill_pending_q;
 
-  clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (fill_taken),
-    .test_enable (test_enable),
-    .gated_clk   (fill_clk)
-  );
-
-  always_ff @(posedge fill_clk) begin
-    fill_addr_q <= fill_addr;
-    fill_data_q <= fill_data;
+  always_ff @(posedge clk) begin
+    if (fill_taken) begin
+      fill_addr_q <= fill_addr;
+      fill_data_q <= fill_data;
+    end
   end
 
   // ==========================================================================

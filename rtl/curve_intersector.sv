@@ -147,7 +147,6 @@ module curve_intersector
     .clk         (clk),
     .rst_n       (unit_rst_n[RESET_BUFFER]),
     .ready_rst_n (ready_rst_n),
-    .test_enable (test_enable),
     .fill_valid  (fill_valid),
     .fill_ready  (fill_ready),
     .fill_addr   (fill_addr),
