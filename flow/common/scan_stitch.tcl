@@ -86,7 +86,17 @@ proc stitch {chain flops} {
         drop_tie $old
         if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
     }
-    $port connect $previous
+
+    # The chain's last flop also drives functional logic, so a buffer of
+    # its own drives the port.
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    set out    [odb::dbNet_create [ord::get_db_block] "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out
+    $port connect $out
+    lassign [centre [lindex $flops end]] x y
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------------------------
