@@ -1,6 +1,14 @@
 include = "signoff/curve_intersector.limits.toml"
 design = "designs/curve_intersector.json"
 
+# The top is many times the tile's size, so every tool gets more time.
+patience = 3
+
+# Layout results are read from the flow's folder, or from a copy of one run
+# given by -D layout=FOLDER.
+[vars]
+layout = "build/flow"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/curve_intersector.func.sdc"]
@@ -21,13 +29,48 @@ model = ["model/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "triangle_tile"
-lef = "build/flow/triangle_tile/views/triangle_tile.lef"
-gds = "build/flow/triangle_tile/views/triangle_tile.gds"
-lib = { slow = "build/flow/triangle_tile/views/triangle_tile_slow.lib", typical = "build/flow/triangle_tile/views/triangle_tile_typical.lib", fast = "build/flow/triangle_tile/views/triangle_tile_fast.lib" }
+lef = "$layout/triangle_tile/views/triangle_tile.lef"
+gds = "$layout/triangle_tile/views/triangle_tile.gds"
+lib = { slow = "$layout/triangle_tile/views/triangle_tile_slow.lib", typical = "$layout/triangle_tile/views/triangle_tile_typical.lib", fast = "$layout/triangle_tile/views/triangle_tile_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_q"]
+reason = "raw compute reset, asserted and released through three clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_q"]
+reason = "raw APB reset, asserted and released through three pclk stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.count_request", "u_apb_regs.stall_request"]
+reason = "CTRL.STALL and the counter read request, levels from pclk into sync_bit on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.count_ack", "u_control.idle", "u_control.u_stall_sync.stage2_q", "u_control.compute_reset"]
+reason = "acknowledge, idle, stalled and compute reset status, levels from clk into sync_bit on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.count_select"]
+to = ["u_control.count_value"]
+reason = "counter select is held from the request until the acknowledge falls, and count_value loads only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.count_value"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "count_value is held while the acknowledge is high, and the read data loads only on the synchronized acknowledge"
 
 [files]
-synth = "build/flow/curve_intersector/synth/netlist.v"
-def = "build/flow/curve_intersector/placed.def"
+synth = "$layout/curve_intersector/synth/netlist.v"
+def = "$layout/curve_intersector/results/asap7/curve_intersector/base/6_final.def"
+gds = "$layout/curve_intersector/results/asap7/curve_intersector/base/6_final.gds"
 
 [[timing.port]]
 name = "clk"
