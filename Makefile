@@ -12,7 +12,8 @@ TOP  := $(FLOW_BUILD)/curve_intersector
 .PHONY: synth-tile synth-top place-tile place-top views-tile pictures \
         def-tile netlist-top early-tile early-top check-tile check-top equivalence-tile ci-tile \
         cts-tile grt-tile route-tile final-tile gds-tile layout-tile \
-        cts-top grt-top route-top final-top gds-top layout-top
+        cts-top grt-top route-top final-top gds-top layout-top \
+        signoff signoff-tile signoff-top project-checks
 
 # ------------------------------------------------------------------------------
 # Levels
@@ -65,3 +66,54 @@ check-top:    $(TOP)/check.log
 equivalence-tile: $(EQ_DIR)/pass
 
 ci-tile: check-tile equivalence-tile
+
+# ------------------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------------------
+# Every level is rebuilt to GDS from the committed sources, then judged whole
+# by the sign-off command, the tile first, since the top reads its verdict.
+# The project's own checks follow on the routed databases. Each step runs to
+# the end, and the target fails unless every level says SIGNOFF PASS and
+# every check passes.
+SIGNOFF_JOBS := 8
+SIGNOFF_OUT  := build/signoff
+ROUTED_TILE  := $(TILE_RESULTS)/6_final
+ROUTED_TOP   := $(TOP_RESULTS)/6_final
+
+signoff-tile: layout-tile
+	signoff run signoff/triangle_tile.toml --out $(SIGNOFF_OUT)/triangle_tile -j $(SIGNOFF_JOBS) \
+	  > $(SIGNOFF_OUT)/triangle_tile.log 2>&1 || true
+	tail -4 $(SIGNOFF_OUT)/triangle_tile.log
+	tail -1 $(SIGNOFF_OUT)/triangle_tile.log | grep -q "^SIGNOFF PASS"
+
+signoff-top: layout-top
+	signoff run signoff/curve_intersector.toml --out $(SIGNOFF_OUT)/curve_intersector -j $(SIGNOFF_JOBS) \
+	  > $(SIGNOFF_OUT)/curve_intersector.log 2>&1 || true
+	tail -4 $(SIGNOFF_OUT)/curve_intersector.log
+	tail -1 $(SIGNOFF_OUT)/curve_intersector.log | grep -q "^SIGNOFF PASS"
+
+# The checks read the routed layouts of both levels.
+ROUTED_CHECKS := TILE_DEF=$(ROUTED_TILE).def TOP_DEF=$(ROUTED_TOP).def \
+                 SCAN_TILE_DEF=$(ROUTED_TILE).def SCAN_TILE_NETLIST=$(ROUTED_TILE).v \
+                 SCAN_TOP_DEF=$(ROUTED_TOP).def SCAN_TOP_NETLIST=$(ROUTED_TOP).v
+
+PROJECT_CHECKS := scan-shift-tile scan-shift-top xcheck-top vt-tile vt-top \
+                  clock-report-tile clock-report-top flat-timing
+
+project-checks:
+	status=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) > build/checks/$$check.make.log 2>&1; \
+	  then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
+	done; \
+	exit $$status
+
+signoff:
+	mkdir -p $(SIGNOFF_OUT) build/checks
+	status=0; \
+	for step in signoff-tile signoff-top project-checks; do \
+	  if $(MAKE) --no-print-directory $$step > build/checks/$$step.make.log 2>&1; \
+	  then echo "PASS $$step"; else echo "FAIL $$step"; status=1; fi; \
+	  tail -3 build/checks/$$step.make.log; \
+	done; \
+	exit $$status

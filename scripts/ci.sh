@@ -31,12 +31,12 @@ step() {
 }
 
 # ------------------------------------------------------------------------------
-# Function: lock, design, bench and mutants of both levels
+# Function: lock, design, bench, coverage and mutants of both levels
 # ------------------------------------------------------------------------------
 step function-tile signoff run signoff/triangle_tile.toml -j "$THREADS" \
-  --only lock,design,bench,mutants --out "$LOGS/signoff-tile"
+  --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-tile"
 step function-top signoff run signoff/curve_intersector.toml -j "$THREADS" \
-  --only lock,design,bench,mutants --out "$LOGS/signoff-top"
+  --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-top"
 
 # ------------------------------------------------------------------------------
 # Tile through placement, its checks and its equivalence
