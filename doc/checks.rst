@@ -33,6 +33,8 @@ as well. The make targets are listed below.
      - Vt mix and leakage per partition (section 4)
    * - ``clock-report-tile``, ``clock-report-top``
      - Insertion delay, skew and port register spread (section 5)
+   * - ``flat-timing``, ``flat-timing-fault``
+     - Setup and hold of the top with all 16 tiles as plain logic (section 6)
 
 1. Floorplan and Scan Targets
 =============================
@@ -254,7 +256,165 @@ fails. The registers that take data from, or drive, the ``job_*``,
 the top (Specification, Clocks). The tile reports its port registers without
 a limit.
 
-6. Status
+6. Flat Timing Across the Hierarchy
+===================================
+
+The sign-off run of the top times each tile by its Liberty view, so paths
+inside the tiles and the tiles' clock trees are seen only through that model.
+``flat-timing`` times the routed top with the netlist and parasitics of all 16
+tiles in place (``u_tile_0`` to ``u_tile_15``), so that every path from a top
+register through a tile port to a tile register, and back, is timed on its
+real wires. Inside the flat design the tile is plain logic clocked by the
+top's ``clk``, and the tile's own constraints are not read.
+
+6.1 Inputs
+----------
+
+The check reads the sign-off outputs of both levels. The files are listed
+below, where OUT is ``build/signoff/triangle_tile`` or
+``build/signoff/curve_intersector``. Every path can be overridden on the make
+command line (``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``,
+``FLAT_TOP_SPEF_SS`` and so on) to time another copy of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Source
+   * - Netlists
+     - ``OUT/layout/final.v`` of the top and of the tile
+   * - Parasitics
+     - ``OUT/parasitics/SS.spef`` and ``FF.spef`` of each level
+   * - Liberty
+     - The ASAP7 NLDM cells of the corner in LVT, RVT and SLVT, as for the
+       other checks, and the typical view of ``fakeram7_64x256``
+   * - Constraints
+     - ``constraints/curve_intersector.func.sdc`` and ``.shift.sdc``
+
+Each mode (``func``, ``shift``) and corner (SS, FF) takes two sessions of the
+layout tool's timer, and two runs go side by side. The first session loads
+the top with the tile's timing view of that corner, as the top's sign-off
+does, reads the SDC and writes it out with the reference register that each
+port budget chose (section 6.4). The second session loads the flat design and
+reads the written constraints. Each session loads the Liberty of its corner
+only. The 5 % OCV derates, and the 10 % on the SRAM, come from the SDC. Each
+run writes ``build/checks/flat_MODE_CORNER.log``, the written constraints to
+``flat_MODE_CORNER.reference.sdc``, and its run time and peak memory to
+``flat_MODE_CORNER.time``.
+
+6.2 Parasitics of the Tiles
+---------------------------
+
+The top's SPEF is read first and describes the top's nets up to the tile
+pins. The tile's SPEF of the same corner is then read once for each of the 16
+instances, with the instance as its path, so that every copy of the tile
+carries the same extracted wires. A net that crosses a tile port joins the
+two files at the pin. The SDC is read after all parasitics, because
+``at_mean_arrival`` measures the clock arrival on the extracted clock wires.
+
+A driver without parasitics counts as a fault only if its net has a load.
+Outputs that drive nothing have no wire to extract: on the snapshot these are
+461 drivers (unused SRAM read bits, unused full-adder carries and four
+unloaded buffers). The count of loaded nets without parasitics is printed as
+``unannotated_nets``.
+
+6.3 Pass Rule
+-------------
+
+Each run ends with a summary line and a verdict, for example::
+
+   flat func SS setup_wns_ps 12.3 tns_ps 0.0 hold_wns_ps -36.0 hold_tns_ps -429.6 unannotated_nets 0 unconstrained_endpoints 0
+   flat timing failed: hold slack -36.0 ps
+
+A run passes only if all of the conditions below hold. Otherwise it prints
+``flat timing failed:`` with the reasons and exits with status 1.
+``flat-timing`` fails if any of its four runs fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Condition
+     - Rule
+   * - Inputs
+     - Every file exists, and the netlists link with no cell missing
+   * - Setup and hold
+     - Worst slack of each at least 0 ps, and some paths timed
+   * - Parasitics
+     - No loaded net without parasitics, no warning while the SPEF files
+       are read
+   * - Constraints
+     - No warning while the SDC is read, so no object that matches nothing
+   * - Coverage
+     - ``check_setup`` reports no unconstrained endpoint and nothing else
+
+Input ports that reach no cell are listed by ``check_setup`` as unconstrained
+endpoints, but carry no path, so they are counted apart. On the snapshot these
+are 39 APB inputs (``apb_paddr[1:0]``, ``apb_pprot``, ``apb_pstrb[3:1]`` and
+``apb_pwdata[31:1]``).
+
+``flat-timing-fault`` runs the check on three bad inputs and passes only if
+each run fails with its own reason, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Expected reason
+   * - The tile SPEF of ``u_tile_3`` left out
+     - ``nets without parasitics`` (34,392 on the snapshot)
+   * - ``test_mode`` misspelled in a copy of the functional SDC
+     - ``warnings in the SDC``
+   * - The tile SPEF path names a missing file
+     - ``cannot read``
+
+6.4 Port Budgets in the Flat Design
+-----------------------------------
+
+The SDC sets the port delays against the register nearest the mean clock
+arrival. At the top's sign-off the tiles are macros and stay out of that mean.
+In the flat design the 58,720 tile registers would count as well, next to the
+top's 8,841, and they are clocked earlier. On the snapshot of section 6.6 the
+mean of ``clk`` then fell from 503.4 to 464.3 ps at SS and from 318.0 to
+297.4 ps at FF, so that every input's hold would have been judged about 20 to
+40 ps harder than at the top's sign-off. The port budgets are therefore set
+in the first session, on the top with the tile's view, and the flat session
+takes the same reference registers, which belong to the top and sit on the
+same clock tree in both sessions.
+
+6.5 Not Checked
+---------------
+
+The flat run judges slack alone. Slew, capacitance and fanout limits, pulse
+width, the TT corner and crosstalk are left to the sign-off command at each
+level. The tile's own port budgets are not applied, because the flat design
+times the real paths in their place.
+
+6.6 Runs on the Snapshot
+------------------------
+
+The check was first run on a frozen copy of an earlier layout of both levels
+(the tile's sign-off netlist and SPEF, and the netlist and SS SPEF of run
+top_layout_11), with the fill registers still behind their clock gate. These
+were test runs of the check, not sign-off figures. The flat design holds
+544,296 instances, and each session took about 40 s and 2.4 GB with four
+threads. With the SDC read on the flat design alone, every run failed on hold
+from ``fill_data`` into ``fill_data_q`` (-36.0 ps at SS), none of it across a
+tile. With the reference taken from the top as in section 6.4, the functional
+run at SS gave the line below.
+
+::
+
+   flat func SS setup_wns_ps 7.8 tns_ps 0.0 hold_wns_ps 1.1 hold_tns_ps 0.0 unannotated_nets 0 unconstrained_endpoints 0
+   flat timing passed
+
+The worst setup path at SS ran from ``u_tile_8`` (``hit_t``) into
+``u_hit_reduction``, across the tile boundary. All three faults failed as
+expected.
+
+7. Status
 =========
 
 The checks gave the following on the placed databases of the current
