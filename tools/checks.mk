@@ -115,3 +115,87 @@ clock-report-tile:
 clock-report-top:
 	$(call clock_report,curve_intersector,$(CLOCK_DB_TOP),\
 	  $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib,job_* fill_* res_*,45)
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+# The sign-off outputs of both levels. Point these at another folder (such as
+# a frozen copy of a layout) to time that instead.
+SIGNOFF_BUILD      ?= $(CURDIR)/build/signoff
+FLAT_TILE_OUT      ?= $(SIGNOFF_BUILD)/triangle_tile
+FLAT_TOP_OUT       ?= $(SIGNOFF_BUILD)/curve_intersector
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_TILE_NETLIST  ?= $(FLAT_TILE_OUT)/layout/final.v
+FLAT_TOP_SPEF_SS   ?= $(FLAT_TOP_OUT)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF   ?= $(FLAT_TOP_OUT)/parasitics/FF.spef
+FLAT_TILE_SPEF_SS  ?= $(FLAT_TILE_OUT)/parasitics/SS.spef
+FLAT_TILE_SPEF_FF  ?= $(FLAT_TILE_OUT)/parasitics/FF.spef
+FLAT_FAULTS        := $(CHECKS)/flat_faults
+
+# The kit's 2025 release of the FF RVT SIMPLE cells repeats the 2021 cells,
+# so it stays out.
+flat_libs          = $(filter-out %_250407.lib.gz,$(call corner_libs,$(1))) $(LIB_DIR)/$(SRAM).lib
+
+.PHONY: flat-timing flat-timing-fault
+
+# The first session sets the port budgets on the top with the tile's view
+# and writes them out, the second times the flat design with them.
+# $(1) mode, $(2) corner, $(3) log name, $(4) further settings
+flat_view_SS = $(TILE_VIEWS)/triangle_tile_slow.lib
+flat_view_FF = $(TILE_VIEWS)/triangle_tile_fast.lib
+
+define flat_run
+echo "flat timing: $(1) at $(2), log $(CHECKS)/$(3).log"; \
+	(env FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+	  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_TILE_VIEW=$(flat_view_$(2)) \
+	  FLAT_SDC=constraints/curve_intersector.$(1).sdc FLAT_REFERENCE_SDC=$(CHECKS)/$(3).reference.sdc $(4) \
+	  $(CHECK_TIMEOUT) $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_reference.tcl \
+	  > $(CHECKS)/$(3).log 2>&1 && \
+	 env FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) \
+	  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(CHECKS)/$(3).reference.sdc \
+	  FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_OMIT_SPEF= $(filter-out FLAT_SDC=%,$(4)) \
+	  $(CHECK_TIMEOUT) /usr/bin/time -v -o $(CHECKS)/$(3).time \
+	  $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
+	  >> $(CHECKS)/$(3).log 2>&1; echo "exit status $$?" >> $(CHECKS)/$(3).log)
+endef
+
+# $(1) log names: the summary, run time and peak memory of each run
+flat_summary = for run in $(1); do \
+	  grep -E "^flat (timing|func|shift)|^exit status" $(CHECKS)/$$run.log || echo "$$run: no summary"; \
+	  grep -hE "Elapsed|Maximum resident" $(CHECKS)/$$run.time || true; \
+	done
+
+define flat_layout_tool
+	@test -n "$(CHECK_LAYOUT)" || (echo "error: the layout tool laypnr is not on PATH"; false)
+	mkdir -p $(CHECKS) $(FLAT_FAULTS)
+endef
+
+# Two sessions run side by side, one a corner, each in about 2.5 GB.
+flat-timing:
+	$(flat_layout_tool)
+	rm -f $(CHECKS)/flat_func_*.log $(CHECKS)/flat_shift_*.log
+	@$(call flat_run,func,SS,flat_func_SS) & $(call flat_run,func,FF,flat_func_FF) & wait
+	@$(call flat_run,shift,SS,flat_shift_SS) & $(call flat_run,shift,FF,flat_shift_FF) & wait
+	$(call flat_summary,flat_func_SS flat_func_FF flat_shift_SS flat_shift_FF)
+	for run in func_SS func_FF shift_SS shift_FF; do \
+	  grep -q "^flat timing passed" $(CHECKS)/flat_$$run.log && grep -q "^exit status 0" $(CHECKS)/flat_$$run.log \
+	    || { echo "flat timing of $$run failed"; exit 1; }; \
+	done
+
+# Each fault must fail the check with its own reason.
+flat-timing-fault:
+	$(flat_layout_tool)
+	rm -f $(CHECKS)/flat_fault_*.log
+	sed 's/get_ports {scan_en test_mode}/get_ports {scan_en test_mod}/' constraints/curve_intersector.func.sdc \
+	  > $(FLAT_FAULTS)/misnamed.func.sdc
+	grep -q "test_mod}" $(FLAT_FAULTS)/misnamed.func.sdc
+	@$(call flat_run,func,SS,flat_fault_spef,FLAT_OMIT_SPEF=u_tile_3) & \
+	  $(call flat_run,func,SS,flat_fault_sdc,FLAT_SDC=$(FLAT_FAULTS)/misnamed.func.sdc) & wait
+	@$(call flat_run,func,SS,flat_fault_file,FLAT_TILE_SPEF=$(FLAT_FAULTS)/missing.spef)
+	$(call flat_summary,flat_fault_spef flat_fault_sdc flat_fault_file)
+	grep -q "^flat timing failed: .*nets without parasitics" $(CHECKS)/flat_fault_spef.log
+	grep -q "^flat timing failed: .*warnings in the SDC" $(CHECKS)/flat_fault_sdc.log
+	grep -q "^flat timing failed: cannot read .*missing.spef" $(CHECKS)/flat_fault_file.log
+	! grep -q "^exit status 0" $(CHECKS)/flat_fault_spef.log $(CHECKS)/flat_fault_sdc.log $(CHECKS)/flat_fault_file.log
+	@echo "flat timing faults failed as expected"
