@@ -55,8 +55,17 @@ puts [format "%-8s %7s %10s %10s %10s %10s %9s" Clock Sinks "Min (ps)" "Mean (ps
 # Insertion delay and skew per clock
 # ------------------------------------------------------------------------------
 foreach clock [all_clocks] {
-    set name  [get_name $clock]
-    set sinks [all_registers -clock $name -clock_pins]
+    set name   [get_name $clock]
+    set sinks  {}
+    set macros {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            dict lappend macros [get_property $cell ref_name] $pin
+        } else {
+            lappend sinks $pin
+        }
+    }
     if {![llength $sinks]} {
         lappend faults "clock $name reaches no register"
         continue
@@ -71,6 +80,14 @@ foreach clock [all_clocks] {
     set high [tcl::mathfunc::max {*}$values]
     puts [format "%-8s %7d %10.1f %10.1f %10.1f %10.1f %9d" $name [llength $sinks] $low [mean $values] $high \
               [expr {$high - $low}] $widest]
+
+    # SRAMs and tiles are listed apart, with their lead on the registers.
+    dict for {master pins} $macros {
+        set times [arrivals $pins]
+        puts [format "%-8s %7d %10.1f %10.1f %10.1f %10s %9s  %s clock pins, %.1f ps ahead of the registers" \
+                  "" [llength $pins] [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] \
+                  "" "" $master [expr {[mean $values] - [mean $times]}]]
+    }
     if {$widest > $leaf_fanout_limit} {
         lappend faults "clock $name has no tree: one net drives $widest of its [llength $sinks] sinks"
     }

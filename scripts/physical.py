@@ -294,9 +294,16 @@ def read_def(path):
                                              f"{statement[:80]} ({error})")
                 if count != expected:
                     raise ParseError(f"{path}: {keyword} declares {expected} entries and holds {count}")
+            elif keyword in ("VIAS", "PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "GROUPS"):
+                # Sections that no check reads are passed over whole.
+                for line in handle:
+                    number += 1
+                    if line.split()[:2] == ["END", keyword]:
+                        break
+                else:
+                    raise ParseError(f"{path}: {keyword} has no END line")
             elif keyword in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TRACKS", "GCELLGRID",
-                             "END", "VIAS", "PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS",
-                             "GROUPS", "-", "+", "HISTORY"):
+                             "END", "HISTORY"):
                 continue
             elif keyword.startswith("(") or keyword.startswith(")"):
                 continue
