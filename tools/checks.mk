@@ -38,7 +38,7 @@ TILE_NETLIST    ?= $(FLOW_BUILD)/triangle_tile/synth/netlist.v
 TOP_NETLIST     ?= $(FLOW_BUILD)/curve_intersector/synth/netlist.v
 
 .PHONY: check-floorplan-tile check-floorplan-top check-floorplan-faults \
-        vt-tile vt-top clock-report-tile clock-report-top
+        vt-tile vt-top vt-fault clock-report-tile clock-report-top clock-report-fault
 
 # Each check keeps its log, shows it and returns its status.
 # $(1) log name, $(2) command
@@ -88,6 +88,13 @@ vt-top:
 	  --def $(VT_TOP_DEF) --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) \
 	  --slow-liberty $(CHECK_SLOW_LIBS) --typical-liberty $(CHECK_TYPICAL_LIBS) $(VT_OPTIONS))
 
+# Every cell of a copy of the tile's DEF turned to SLVT must fail the limit.
+vt-fault:
+	mkdir -p $(CHECKS)/vt_fault
+	sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(VT_TILE_DEF) > $(CHECKS)/vt_fault/all_slvt.def
+	! $(MAKE) --no-print-directory vt-tile VT_TILE_DEF=$(CHECKS)/vt_fault/all_slvt.def
+	grep -E "^violation: slvt: 100.0 % of cells" $(CHECKS)/vt_tile.log
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
@@ -98,23 +105,37 @@ clock_db = $(firstword $(wildcard $(addprefix $(call check_results,$(1))/,\
 CLOCK_DB_TILE   ?= $(call clock_db,triangle_tile)
 CLOCK_DB_TOP    ?= $(call clock_db,curve_intersector)
 
-# $(1) level, $(2) database, $(3) extra libraries, $(4) port patterns, $(5) limit
+# Extracted parasitics of each level, when given, in place of the estimate
+CLOCK_SPEF_TILE ?=
+CLOCK_SPEF_TOP  ?=
+
+# $(1) level, $(2) database, $(3) extra libraries, $(4) port patterns, $(5) limit,
+# $(6) parasitics
 define clock_report
 	@test -n "$(CHECK_LAYOUT)" || (echo "error: the layout tool laypnr is not on PATH"; false)
 	@test -n "$(2)" || (echo "error: no database with a clock tree under $(call check_results,$(1))"; false)
 	$(call checked,clock_$(1),env CLOCK_DB=$(2) CLOCK_SDC=constraints/$(1).func.sdc \
 	  CLOCK_LIBS="$(CHECK_SLOW_LIBS) $(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  CLOCK_PORTS="$(4)" CLOCK_PORT_LIMIT_PS=$(5) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_PORTS="$(4)" CLOCK_PORT_LIMIT_PS=$(5) CLOCK_SPEF=$(6) \
 	  $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl)
 	grep -q "^clock report passed" $(CHECKS)/clock_$(1).log
 endef
 
 clock-report-tile:
-	$(call clock_report,triangle_tile,$(CLOCK_DB_TILE),,tri_* ray_* hit_*,)
+	$(call clock_report,triangle_tile,$(CLOCK_DB_TILE),,tri_* ray_* hit_*,,$(CLOCK_SPEF_TILE))
 
 clock-report-top:
 	$(call clock_report,curve_intersector,$(CLOCK_DB_TOP),\
-	  $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib,job_* fill_* res_*,45)
+	  $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib,job_* fill_* res_*,45,$(CLOCK_SPEF_TOP))
+
+# The placed tile, before its tree, must fail for want of a tree, and the
+# routed top must fail a port register limit of 5 ps.
+clock-report-fault:
+	! $(MAKE) --no-print-directory clock-report-tile CLOCK_DB_TILE=$(call check_results,triangle_tile)/3_place.odb
+	grep -E "^violation: clock clk has no tree" $(CHECKS)/clock_triangle_tile.log
+	! $(call clock_report,curve_intersector,$(CLOCK_DB_TOP),\
+	  $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib,job_* fill_* res_*,5,)
+	grep -E "^violation: port register .* over 5 ps" $(CHECKS)/clock_curve_intersector.log
 
 # ------------------------------------------------------------------------------
 # Flat timing
