@@ -117,7 +117,7 @@ $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb flow/$(1)/route
 	$$(call stage,$(1),do-5_1_grt,grt)
 	$$(call figures,$(1),grt,5_1_grt.log)
 
-$(call results,$(1))/5_2_route.odb: $(call results,$(1))/5_1_grt.odb
+$(call results,$(1))/5_2_route.odb: $(call results,$(1))/5_1_grt.odb flow/$(1)/route.mk $(wildcard tools/route_*.tcl)
 	$$(call stage,$(1),do-5_2_route,route)
 	$$(call figures,$(1),route,5_2_route.log)
 
