@@ -20,3 +20,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_figures.tcl
 # Detailed route
 # ------------------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# After detailed route the constraints are read again on the extracted
+# wires, and hold is repaired with 5 ps in hand and setup with 2 ps.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export ROUTE_HOLD_MARGIN    = 5
+export ROUTE_SETUP_MARGIN   = 2
