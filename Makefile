@@ -93,12 +93,17 @@ signoff-top: layout-top
 	tail -1 $(SIGNOFF_OUT)/curve_intersector.log | grep -q "^SIGNOFF PASS"
 
 # The checks read the routed layouts of both levels.
-ROUTED_CHECKS := TILE_DEF=$(ROUTED_TILE).def TOP_DEF=$(ROUTED_TOP).def \
+ROUTED_CHECKS := VT_TILE_DEF=$(ROUTED_TILE).def VT_TOP_DEF=$(ROUTED_TOP).def \
                  SCAN_TILE_DEF=$(ROUTED_TILE).def SCAN_TILE_NETLIST=$(ROUTED_TILE).v \
-                 SCAN_TOP_DEF=$(ROUTED_TOP).def SCAN_TOP_NETLIST=$(ROUTED_TOP).v
+                 SCAN_TOP_DEF=$(ROUTED_TOP).def SCAN_TOP_NETLIST=$(ROUTED_TOP).v \
+                 CLOCK_SPEF_TILE=$(ROUTED_TILE).spef CLOCK_SPEF_TOP=$(ROUTED_TOP).spef
 
-PROJECT_CHECKS := scan-shift-tile scan-shift-top xcheck-top vt-tile vt-top \
-                  clock-report-tile clock-report-top flat-timing
+# Utilization and the floorplan targets are judged on the placed layouts.
+# Each check also runs once on a bad input, which it must fail.
+PROJECT_CHECKS := check-floorplan-tile check-floorplan-top scan-shift-tile scan-shift-top \
+                  xcheck-top vt-tile vt-top clock-report-tile clock-report-top flat-timing \
+                  check-floorplan-faults scan-shift-fault xcheck-top-fault vt-fault \
+                  clock-report-fault flat-timing-fault
 
 project-checks:
 	status=0; \

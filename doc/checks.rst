@@ -29,9 +29,9 @@ as well. The make targets are listed below.
      - Shift through every chain of the stitched netlist (section 2)
    * - ``xcheck-top``, ``xcheck-top-fault``
      - Control outputs known after reset (section 3)
-   * - ``vt-tile``, ``vt-top``
+   * - ``vt-tile``, ``vt-top``, ``vt-fault``
      - Vt mix and leakage per partition (section 4)
-   * - ``clock-report-tile``, ``clock-report-top``
+   * - ``clock-report-tile``, ``clock-report-top``, ``clock-report-fault``
      - Insertion delay, skew and port register spread (section 5)
    * - ``flat-timing``, ``flat-timing-fault``
      - Setup and hold of the top with all 16 tiles as plain logic (section 6)
@@ -241,6 +241,9 @@ one, or else the mean over its states. The limits are listed below.
      - at least 35 %
      - After recovery, with ``VT_RECOVERED=1``
 
+``vt-fault`` turns every LVT and RVT cell of a copy of the tile's DEF to its
+SLVT twin and passes only if the report then fails the SLVT limit at 100 %.
+
 5. Clock Report
 ===============
 
@@ -255,6 +258,14 @@ fails. The registers that take data from, or drive, the ``job_*``,
 ``fill_*`` and ``res_*`` ports must lie within 45 ps of their mean arrival at
 the top (Specification, Clocks). The tile reports its port registers without
 a limit.
+
+The clock pins of the tiles and SRAMs are left out of the skew, because a
+tile's pin arrives a whole tile insertion delay ahead of its registers and an
+SRAM is clocked early on purpose. They are listed on lines of their own, with
+their lead on the registers' mean. ``clock-report-fault`` runs the report on
+the tile's placed database, which has no tree, and on the routed top with a
+port register limit of 5 ps. It passes only if both runs fail with those
+violations.
 
 6. Flat Timing Across the Hierarchy
 ===================================

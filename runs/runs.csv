@@ -23,3 +23,15 @@ top_layout_08,2026-12-23,curve_intersector,global route,-28.8,-254.7,-8.3,1938,,
 top_layout_09,2026-12-23,curve_intersector,global route,-7.9,-12.9,0.2,75,,6288,40685,707d5dc,region strips removed
 top_layout_10,2026-12-23,curve_intersector,GDS,-17.4,-210.1,-5.3,41,0,6329,41280,707d5dc,M2 keeps back 0.35 at the top; tile outputs into bank 2 node miss setup; fill inputs miss hold at FF
 top_layout_11,2026-12-23,curve_intersector,GDS,7.6,0.0,-9.5,25,0,6320,40992,4e6cd25,hold margin 12 and setup margin 20 ps; nine fill inputs miss hold at FF by up to 9.5 ps
+synth_03,2026-12-23,curve_intersector,synthesis,,,,,,16215,23338,5349915,fill port registers on the free clock with an enable; 478 more cells
+tile_layout_06,2026-12-23,triangle_tile,views,17.7,0.0,5.9,7,0,4415,31560,8ce42a8,a buffer on every scan output after stitching
+tile_signoff_03,2026-12-23,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,8ce42a8,26 of 27 checks pass; electrical fails only on the pending row that no longer covers a miss
+tile_signoff_04,2026-12-23,triangle_tile,signoff (stopped),,,,,,,,8ce42a8,stopped: the Vt swap rewrote the layout under it
+tile_layout_07,2026-12-23,triangle_tile,final (rejected),-68.2,-205.7,5.9,,0,4415,31560,uncommitted,SLVT to LVT by slack on the flow's own constraints; swaps on one path added up
+tile_layout_08,2026-12-23,triangle_tile,views,17.7,0.0,5.9,7,0,4415,31560,01cc589,SLVT to LVT with each swap timed again; 323 cells; SLVT 24.0% RVT 39.5%
+tile_signoff_05,2026-12-23,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,01cc589,SIGNOFF PASS; 27 checks pass
+top_layout_12,2026-12-23,curve_intersector,GDS,3.9,0.0,0.1,28,0,6493,43752,5349915,fill registers on the free clock; hold at FF no longer fails on fill inputs
+top_layout_13,2026-12-23,curve_intersector,global route,1.8,0.0,13.8,35,,6437,42971,uncommitted,M4 keeps back 0.05 instead of 0.20; overflow no lower; reverted
+top_layout_14,2026-12-23,curve_intersector,global route,-0.8,-1.5,23.1,23,,6465,43318,uncommitted,M2 at 0.20 and M4 at 0.10; overflow 23; reverted
+top_layout_15,2026-12-23,curve_intersector,global route,-27.9,-57.4,27.5,28,,6493,43752,uncommitted,100 rounds for the router; it stops at round 26 of its own accord; reverted
+top_layout_16,2026-12-23,curve_intersector,GDS,4.9,0.0,-6.3,304,0,6434,43026,01cc589,tile views after the Vt swap; job registers 53 ps after the reference at FF miss hold by up to 6.7 ps
