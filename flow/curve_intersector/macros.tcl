@@ -82,12 +82,17 @@ for {set column 0} {$column < $columns - 1} {incr column} {
 # ------------------------------------------------------------------------------
 # Bank b holds u_ram_low under column 2b (MY, pins east) and u_ram_high under
 # column 2b+1 (R0, pins west), so both pin edges face the bank's logic strip
-# centred on the channel between the two columns. The strip holds about 1,600
-# cells (a quarter of the reduction and of the broadcast registers, and the
-# read control), some 300 um2, and the escape of 2 x 523 SRAM pins: 20 um.
-# The SRAMs stand upright, since R90 would put their M4 pins on a horizontal
-# edge at 48 nm pitch, where vias on adjacent pins break the V4 spacing.
-set strip  20.0
+# centred on the channel between the two columns. The SRAMs stand upright,
+# since R90 would put their M4 pins on a horizontal edge at 48 nm pitch, where
+# vias on adjacent pins break the V4 spacing.
+#
+# The strip is as wide as the tiles' vertex pins reach. Each tile's vertex
+# group (148 pins at 0.096 um) ends 15.2 um from the tile's corner at the
+# channel, so a strip of 42 um puts every vertex pin above it, and the vertex
+# wires rise from the SRAM pin edge to the tiles inside the strip. At 20 um
+# two thirds of each group stood over its SRAM, and the wires turned in the
+# 4 um between the SRAM and the tile row, where global route overflowed.
+set strip  42.0
 set sram_y [expr {0.048 * round(($core_y + $tile_height + ($spine - $sram_height) / 2) / 0.048)}]
 
 foreach sram $srams {
