@@ -33,6 +33,12 @@ lef = "$layout/triangle_tile/views/triangle_tile.lef"
 gds = "$layout/triangle_tile/views/triangle_tile.gds"
 lib = { slow = "$layout/triangle_tile/views/triangle_tile_slow.lib", typical = "$layout/triangle_tile/views/triangle_tile_typical.lib", fast = "$layout/triangle_tile/views/triangle_tile_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
+         "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "full APB4 port: registers are word aligned, CTRL holds one bit in byte lane 0, and the protection type is ignored (Interface, Registers)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
