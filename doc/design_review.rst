@@ -52,8 +52,8 @@ The faults found in the plan are listed below.
      - high
      - The tile has 18 stages, derived in the Specification (Tile Stages).
        The path outside the tile is cut to 7 cycles, for 25 in all.
-     - ``workload`` (``FIGURE latency_cycles``, bounded at 26), placed timing
-       of the tile at SS (Run Records)
+     - ``workload`` (``FIGURE latency_cycles`` 25, bounded at 26), the tile's
+       sign-off timing at SS, +23.7 ps (run tile_signoff_05)
    * - Sz = 1/D[kz] is not bounded, so Sz Az saturates for short directions
        and loses 6 bits for long ones.
      - medium
@@ -74,8 +74,9 @@ The faults found in the plan are listed below.
      - The reduction is a chain from bank 3 to the west end, so one link
        crosses each SRAM column, and the fill bus runs over the north tile
        row. The spine needs about 55% of its tracks.
-     - The top's global route, with the congestion at each SRAM column in the
-       Run Records (run, still overflowing)
+     - The top's global route, runs top_layout_12 to top_layout_19 with
+       the congestion picture. A few tracks over the router's adjusted
+       capacity remain beside the SRAM pin edges (open)
    * - 5:2 at 52% leaves a 42 um spine, below the 46.8 um SRAM, and an SRAM
        turned R90 breaks the V4 cut spacing on its 48 nm pin pitch.
      - medium
@@ -89,7 +90,8 @@ The faults found in the plan are listed below.
      - The skid buffer and bank write registers are dropped, the top is sized
        from a register inventory, and SRAM input hold is met by clocking the
        SRAMs about 60 ps early.
-     - The cell counts of the first synthesis at each level (Run Records)
+     - The cell counts of synthesis at each level (runs synth_02 and
+       synth_03)
    * - A clock trunk from the west edge reaches the west end in about 20 ps and
        the spine centre in about 104 ps, so the port registers spread by about
        90 ps against a window of 45 ps.
@@ -161,8 +163,8 @@ reviewed as a change to the plan. The faults found are listed below.
      - The tile's stages are cut for about 730 ps each (Specification, Tile
        Stages), and the latency stays 25. Placed timing of the tile at SS
        decides whether a stage must move.
-     - Placed timing of the tile at SS (Run Records), ``workload``
-       (``FIGURE latency_cycles``)
+     - The tile's sign-off timing at SS, +23.7 ps (run tile_signoff_05),
+       ``workload`` (``FIGURE latency_cycles`` 25)
    * - With ``STALL`` set, a compute reset clears the stall synchronizer, so
        a job is accepted in the second cycle after the release.
      - high

@@ -35,3 +35,6 @@ top_layout_13,2026-12-23,curve_intersector,global route,1.8,0.0,13.8,35,,6437,42
 top_layout_14,2026-12-23,curve_intersector,global route,-0.8,-1.5,23.1,23,,6465,43318,uncommitted,M2 at 0.20 and M4 at 0.10; overflow 23; reverted
 top_layout_15,2026-12-23,curve_intersector,global route,-27.9,-57.4,27.5,28,,6493,43752,uncommitted,100 rounds for the router; it stops at round 26 of its own accord; reverted
 top_layout_16,2026-12-23,curve_intersector,GDS,4.9,0.0,-6.3,304,0,6434,43026,01cc589,tile views after the Vt swap; job registers 53 ps after the reference at FF miss hold by up to 6.7 ps
+top_layout_17,2026-12-23,curve_intersector,GDS,2.1,0.0,5.2,304,0,6436,43095,0634765,routed repair on extracted wires after detailed route; 69 hold buffers; 9 fill inputs without a port buffer after the flow's remapping
+top_layout_18,2026-12-23,curve_intersector,GDS,4.0,0.0,5.2,41,0,6437,42841,ffef91d,logic strips 42 um wide under the tiles' vertex pins
+top_layout_19,2026-12-23,curve_intersector,GDS,4.3,0.0,6.9,67,0,6480,43213,uncommitted,M6 straps 2.88 um apart over the tiles and M7 straps 5.4 um apart for the drop; routed repair added 1091 hold buffers
