@@ -134,5 +134,8 @@ set loose 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} { incr loose }
 }
+# The scan output buffers take their supplies like every other cell.
+global_connect
+
 puts "Scan stitch: $stitched flops in chains, $loose left out"
 if {$loose} { error "$loose scan flops belong to no chain" }
