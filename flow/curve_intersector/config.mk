@@ -58,7 +58,7 @@ export MAX_ROUTING_LAYER    = M7
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/curve_intersector/place_ports.tcl
 export SCAN_CHAINS          = clk 64 7 pclk 71 1
 export SCAN_MAX_LENGTH      = 2000
 export SCAN_ASYNC_PORTS     = rst_n presetn
