@@ -219,7 +219,8 @@ LAYOUT_VARIABLES_curve_intersector = TILE_VIEWS=$(TILE_VIEWS)
 PLACE_INPUTS_curve_intersector = flow/curve_intersector/config.mk flow/curve_intersector/floorplan.tcl \
                                  flow/curve_intersector/floorplan_clocks.tcl flow/curve_intersector/pins.tcl flow/curve_intersector/macros.tcl \
                                  flow/curve_intersector/pdn.tcl flow/common/scan_swap.tcl \
-                                 flow/common/scan_stitch.tcl flow/common/repair_placed.tcl tools/layout_parts.tcl
+                                 flow/common/scan_stitch.tcl flow/common/repair_placed.tcl flow/curve_intersector/place_ports.tcl \
+                                 tools/layout_parts.tcl
 STAGE_INPUTS_curve_intersector  = $(TILE_VIEWS)/triangle_tile_slow.lib $(TILE_VIEWS)/triangle_tile_fast.lib
 STREAM_INPUTS_curve_intersector = $(TILE_VIEWS)/triangle_tile.gds
 
