@@ -98,8 +98,9 @@ The faults found in the plan are listed below.
      - medium
      - ``clk`` enters at the centre of the south edge, and a balanced tree
        from the spine centre reaches every group at matched delay.
-     - The ``clocks`` check of the top's sign-off and the clock report of the
-       Project Checks (not run yet, the top is not routed)
+     - The ``clocks`` check of the top's sign-off (run top_signoff_01: the
+       953 port registers of ``clk`` within 30.6 ps of their mean at SS,
+       limit 45.5 ps) and ``clock-report-top`` of the Project Checks
 
 3. Second Review of the Plan
 ============================

@@ -37,4 +37,7 @@ top_layout_15,2026-12-23,curve_intersector,global route,-27.9,-57.4,27.5,28,,649
 top_layout_16,2026-12-23,curve_intersector,GDS,4.9,0.0,-6.3,304,0,6434,43026,01cc589,tile views after the Vt swap; job registers 53 ps after the reference at FF miss hold by up to 6.7 ps
 top_layout_17,2026-12-23,curve_intersector,GDS,2.1,0.0,5.2,304,0,6436,43095,0634765,routed repair on extracted wires after detailed route; 69 hold buffers; 9 fill inputs without a port buffer after the flow's remapping
 top_layout_18,2026-12-23,curve_intersector,GDS,4.0,0.0,5.2,41,0,6437,42841,ffef91d,logic strips 42 um wide under the tiles' vertex pins
-top_layout_19,2026-12-23,curve_intersector,GDS,4.3,0.0,6.9,67,0,6480,43213,uncommitted,M6 straps 2.88 um apart over the tiles and M7 straps 5.4 um apart for the drop; routed repair added 1091 hold buffers
+top_layout_19,2026-12-23,curve_intersector,GDS,4.3,0.0,6.9,67,0,6480,43213,7eb64cb,M6 straps 2.88 um apart over the tiles and M7 straps 5.4 um apart for the drop; routed repair added 1091 hold buffers
+top_signoff_01,2026-12-23,curve_intersector,signoff,3.3,0,2.6,0,0,6436,43095,0634765,layout top_layout_17; 25 checks pass; structure (unread APB inputs) electrical (9 fill inputs on remapped gates) ir (2.10%) levels (stale row) and record fail
+top_layout_20,2026-12-23,curve_intersector,GDS,2.9,0.0,5.1,74,0,6392,42123,696707d,a held buffer at every input from placement on; 5 buffers added; every port meets a buffer
+top_signoff_02,2026-12-23,curve_intersector,signoff (stopped),,,,0,,,,7eb64cb,layout top_layout_19; IR passes; electrical fails on 2 fill inputs; stopped in DRC for the layout of top_layout_20
