@@ -41,3 +41,4 @@ top_layout_19,2026-12-23,curve_intersector,GDS,4.3,0.0,6.9,67,0,6480,43213,7eb64
 top_signoff_01,2026-12-23,curve_intersector,signoff,3.3,0,2.6,0,0,6436,43095,0634765,layout top_layout_17; 25 checks pass; structure (unread APB inputs) electrical (9 fill inputs on remapped gates) ir (2.10%) levels (stale row) and record fail
 top_layout_20,2026-12-23,curve_intersector,GDS,2.9,0.0,5.1,74,0,6392,42123,696707d,a held buffer at every input from placement on; 5 buffers added; every port meets a buffer
 top_signoff_02,2026-12-23,curve_intersector,signoff (stopped),,,,0,,,,7eb64cb,layout top_layout_19; IR passes; electrical fails on 2 fill inputs; stopped in DRC for the layout of top_layout_20
+tile_signoff_06,2026-12-23,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,696707d,SIGNOFF PASS again on the same layout; the report of tile_signoff_05 was lost to a run started into its folder

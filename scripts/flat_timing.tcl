@@ -78,8 +78,9 @@ foreach instance $instances {
 }
 set spef_warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} [utl::teeStringEnd]]
 
-# Outputs that drive nothing (spare SRAM bits, unused carries) have no wire
-# to extract and stay out of the count.
+# Outputs and input ports that drive nothing (spare SRAM bits, unused
+# carries, unread APB inputs) have no wire to extract and stay out of the
+# count.
 set text [captured {report_parasitic_annotation -report_unannotated}]
 if {![regexp -line {^Found (\d+) unannotated drivers} $text -> listed]} {
     fail "no count of unannotated drivers in the annotation report"
@@ -96,7 +97,8 @@ foreach line [split $text \n] {
     if {$name eq ""} continue
     incr drivers
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { fail "the annotation report names $name, which is no pin" }
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} { fail "the annotation report names $name, which is no pin or port" }
     if {![load_count $pin]} {
         incr unloaded
     } elseif {[incr unannotated] <= 20} {
