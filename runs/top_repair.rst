@@ -6,7 +6,7 @@
 Top: Port Hold, Routed Repair and the Strip
 ===========================================
 
-Runs top_layout_12 to top_layout_19 in ``runs.csv`` belong here. They took
+Runs top_layout_12 to top_layout_20 in ``runs.csv`` belong here. They took
 the top from hold misses at its fill and job inputs to a routed layout that
 meets setup and hold at both corners in the flow's own final timing, and
 tried three ways to remove the global-route overflow beside the SRAM pin
@@ -129,6 +129,9 @@ tile row, where the vertex wires turned toward tile pins that stood over the
 SRAM. The 42 um strip removed that, and the overflow that is left lies
 beside the pin edges of the R0 SRAMs (``u_ram_high``), most at bank 0.
 Zero overflow at the SRAM columns was not reached, and the item stays open.
+The last run, top_layout_20 with a held buffer at every input, kept 74
+tracks over. Its congestion map, drawn from the router's markers after
+repair over the placement, is ``doc/images/curve_intersector_congestion.png``.
 
 4. Not Run
 ==========
