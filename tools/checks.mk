@@ -109,6 +109,10 @@ CLOCK_DB_TOP    ?= $(call clock_db,curve_intersector)
 CLOCK_SPEF_TILE ?=
 CLOCK_SPEF_TOP  ?=
 
+# Port registers of the top within this many ps of their mean (Specification,
+# Clocks)
+CLOCK_PORT_LIMIT_TOP ?= 45
+
 # $(1) level, $(2) database, $(3) extra libraries, $(4) port patterns, $(5) limit,
 # $(6) parasitics
 define clock_report
@@ -126,15 +130,14 @@ clock-report-tile:
 
 clock-report-top:
 	$(call clock_report,curve_intersector,$(CLOCK_DB_TOP),\
-	  $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib,job_* fill_* res_*,45,$(CLOCK_SPEF_TOP))
+	  $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib,job_* fill_* res_*,$(CLOCK_PORT_LIMIT_TOP),$(CLOCK_SPEF_TOP))
 
 # The placed tile, before its tree, must fail for want of a tree, and the
 # routed top must fail a port register limit of 5 ps.
 clock-report-fault:
 	! $(MAKE) --no-print-directory clock-report-tile CLOCK_DB_TILE=$(call check_results,triangle_tile)/3_place.odb
 	grep -E "^violation: clock clk has no tree" $(CHECKS)/clock_triangle_tile.log
-	! $(call clock_report,curve_intersector,$(CLOCK_DB_TOP),\
-	  $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib,job_* fill_* res_*,5,)
+	! $(MAKE) --no-print-directory clock-report-top CLOCK_PORT_LIMIT_TOP=5
 	grep -E "^violation: port register .* over 5 ps" $(CHECKS)/clock_curve_intersector.log
 
 # ------------------------------------------------------------------------------
