@@ -428,8 +428,10 @@ expected.
 7. Status
 =========
 
-The checks gave the following on the placed databases of the current
-layout.
+The checks gave the following on the layouts of tile_layout_08 and
+top_layout_20. The floorplan check reads the placed databases, the others the
+routed ones, and flat timing reads the sign-off outputs of tile_signoff_06
+and top_signoff_03. Every check passed, and each fault run failed as it must.
 
 .. list-table::
    :header-rows: 1
@@ -443,26 +445,40 @@ layout.
      - 52.0 %
    * - Placed utilization
      - 60.9 %
-     - 53.8 %
+     - 52.4 %
    * - Core aspect
-     - 1.495:1 (68.26 by 102.06 um)
-     - 2.382:1 (623.75 by 261.90 um)
+     - 1.495:1
+     - 2.303:1 (623.75 by 270.81 um die)
    * - Widest tile channel, spine
-     - 
-     - 9.864 um, 55.62 um
+     -
+     - 9.864 um, 64.53 um
    * - Chains
      - 917, 918, 917, 918
      - 64 through tiles, 1,261 to 1,262 (64 to 70), 50 (71)
    * - Scan shift
      - 4 chains passed
      - 72 chains passed
+   * - Four-state run
+     -
+     - 0 unknown samples
    * - SLVT, RVT
-     - 13.8 %, 32.3 %
-     - 12.3 %, 79.0 %
+     - 24.0 %, 39.5 %
+     - 20.4 %, 69.2 %
    * - Cell leakage SS, TT
-     - 644 uW, 89 uW
-     - 947 uW, 141 uW
+     - 940 uW, 141 uW
+     - 982 uW, 149 uW
+   * - Register insertion delay, skew at SS
+     - 241.0 ps, 26.7 ps
+     - 541.4 ps, 126.3 ps
+   * - Port register spread at SS
+     - -17.0 / +3.5 ps
+     - -15.0 / +27.0 ps (limit 45 ps)
+   * - Flat setup, hold (func)
+     -
+     - +9.3 ps at SS, +4.0 ps at FF
 
-The tile's RVT share is below the 35 % that recovery must reach. The flow
-builds no clock tree yet, so the clock report has not run on a flow database.
-The four-state run passed on the RTL and has not run on a netlist.
+The clock report reads the extracted wires with the late arrivals and the
+SDC's derates at SS, so its skew is larger than the sign-off command's. The
+tiles' clock pins arrive 240.7 ps ahead of the top's registers, about one
+tile insertion delay. The four-state run is an RTL simulation and has not
+run on a netlist.
