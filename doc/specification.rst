@@ -539,8 +539,13 @@ tracks cross each SRAM column, and the power straps take about 15% of them.
 The demand at one column is the ray's constants to the banks further east
 (about 230 wires), one chain link (about 100) and the read address, which is
 about 55% of the tracks. The fill bus (about 520 wires) runs over the north
-tile row on M6 instead, where about 1,600 tracks are free, with repeaters in
-the channels. Global routing must show no overflow at any SRAM column.
+tile row on M6 instead, where about 1,600 tracks cross the row and the power
+straps over the tiles take a third of them, with repeaters in the channels.
+Global routing must show no overflow at any SRAM column.
+
+Each bank's logic strip is 42 um wide. A tile's vertex pins end 15.2 um from
+its corner at the channel, so every vertex pin stands over the strip, and the
+vertex wires rise from the SRAM pin edges to the tiles inside it.
 
 7. Clocks, Resets and Scan
 ==========================
@@ -612,14 +617,20 @@ The chains at the top's ports are listed below.
 8. Power and Vt
 ===============
 
-The top's grid has M8 and M9 straps across the die, M6 and M7 straps that
-reach the tile's power pins on M5, and M5 straps over each SRAM to its M4
-pins. The static IR-drop limit of 3% per rail is shared as 2.0% at the top and
+The top's grid has M8 and M9 straps across the die, M7 straps 5.4 um apart,
+M6 straps 4.32 um apart over the spine and 2.88 um apart over the tiles,
+where they cross the tile's power pins on M5, and M5 straps over each SRAM
+to its M4 pins. Each tile draws about 27 mA, which the denser M6 straps over
+it carry. The static IR-drop limit of 3% per rail is shared as 2.0% at the top and
 1.0% in the tile, since the drops of the two levels add. Each SRAM counts
 3.5 mW.
 
-Synthesis and closure use LVT cells, with SLVT at most 25% of the cells.
-Recovery then swaps cells with slack to RVT until RVT is at least 35% of the
-tile's cells and of the top's own cells, with every timing target still met.
-ASAP7's Vt flavours share footprints, so the swap needs no new routing.
-Recovery is a scripted stage on the routed database.
+Synthesis maps to LVT, RVT and SLVT cells, and the layout's repairs add no
+SLVT cells in the tile. SLVT must stay at most 25% of the cells, and RVT must
+be at least 35% of the tile's cells and of the top's own cells, with every
+timing target still met. ASAP7's Vt flavours share footprints, so a swap
+needs no new routing. The tile's final stage is that swap: SLVT cells with at
+least 100 ps of setup slack move to LVT, each swap timed again on the
+extracted wires and undone below 60 ps, until SLVT is at most 24%. RVT then
+stands above its floor at both levels without a move to RVT (Project Checks,
+Status).
