@@ -427,7 +427,9 @@ domain's reset, which is answered from its access phase after the reset ends. ``
 for an unmapped address, a write to a read-only register, and a counter read
 while the compute domain is in reset. A write with ``apb_pstrb[0]`` low leaves
 ``CTRL`` unchanged. ``apb_pprot`` is ignored. Registers are 32 bits wide, and
-unlisted bits read 0.
+unlisted bits read 0. Outside an APB domain reset, ``apb_prdata`` and
+``apb_pslverr`` change only at edges at which ``apb_psel`` is high, so between
+transfers they hold the values of the last completed transfer.
 
 The registers are listed below.
 

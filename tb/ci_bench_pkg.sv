@@ -137,6 +137,39 @@ package ci_bench_pkg;
   endfunction
 
   // ==========================================================================
+  // Searched corners
+  // ==========================================================================
+
+  // Triangles and rays found by a search over the formulas of the
+  // Specification (Triangle Test), given in ray axes: vertices in leaf units
+  // along kx, ky and kz, the origin in eighths, and Sx and Sy with 20 fraction
+  // bits. Case 0 has T = 1 with the ray inside the triangle. In cases 1 and 2,
+  // Wn r0 is an exact tie at bit 21 with bit 22 clear, so the weight of P2
+  // depends on rounding that tie to even.
+  localparam int SEARCHED_CASES = 3;
+
+  function automatic void searched_case(input int which, output int vertex [3][3], output int origin [3],
+                                        output int shear [2]);
+    case (which)
+      0: begin
+        vertex = '{'{-15, 2, 43}, '{27, 30, -111}, '{-10, -39, 69}};
+        origin = '{70, 19, -229};
+        shear  = '{-79771, -203975};
+      end
+      1: begin
+        vertex = '{'{94, 15, 1000}, '{277, 103, 1000}, '{8, -189, 1000}};
+        origin = '{578, -568, 7704};
+        shear  = '{0, 0};
+      end
+      default: begin
+        vertex = '{'{40, 79, 1000}, '{123, -133, 1000}, '{189, 299, 1000}};
+        origin = '{989, 1292, 7704};
+        shear  = '{0, 0};
+      end
+    endcase
+  endfunction
+
+  // ==========================================================================
   // Jobs
   // ==========================================================================
 

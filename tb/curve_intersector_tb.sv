@@ -20,6 +20,7 @@ module curve_intersector_tb;
   localparam int          COMPUTE_RESET_PCLKS  = 4;
   localparam int          APB_RESET_PCLKS      = 4;
   localparam int          APB_RESET_CYCLES     = 8;
+  localparam int          APB_SETTLE_PCLKS     = 8;
   localparam int          RESET_SETTLE         = 5;
   localparam int          RELEASE_LIMIT        = 5;
   localparam int          FIRST_SLOT_EDGE      = 4;
@@ -869,10 +870,22 @@ module curve_intersector_tb;
     apb_write(REG_CTRL, {31'(rand32()), value}, 4'h1 | 4'(rand32()));
   endtask
 
+  // Read data and error hold between transfers: an edge at which apb_psel
+  // is low leaves them as they were. The count of settled edges skips the
+  // APB reset, which clears them whatever apb_psel does.
+  logic          apb_psel_seen = 1'b0;
+  int            apb_settled_edges = 0;
+
   always @(negedge pclk) begin
-    apb_pready_seen  = apb_pready;
-    apb_pslverr_seen = apb_pslverr;
-    apb_prdata_seen  = apb_prdata;
+    if (judge_apb && apb_settled_edges >= APB_SETTLE_PCLKS && apb_psel_seen === 1'b0 &&
+        (apb_prdata !== apb_prdata_seen || apb_pslverr !== apb_pslverr_seen))
+      report_error($sformatf("apb_prdata %h and apb_pslverr %b changed between transfers, from %h and %b",
+                             apb_prdata, apb_pslverr, apb_prdata_seen, apb_pslverr_seen));
+    apb_settled_edges = presetn ? apb_settled_edges + 1 : 0;
+    apb_psel_seen     = apb_psel;
+    apb_pready_seen   = apb_pready;
+    apb_pslverr_seen  = apb_pslverr;
+    apb_prdata_seen   = apb_prdata;
   end
 
   // The APB domain's ready output is low from the fourth edge of a reset
@@ -1370,6 +1383,55 @@ module curve_intersector_tb;
       return job;
     endfunction
 
+    // Block whose triangle number triangle is (corner[0], corner[1],
+    // corner[2]). The other three triangles repeat a vertex, so they have
+    // det = 0 and miss.
+    static function logic [511:0] corner_block(logic [47:0] corner [3], int triangle, logic [29:0] segment);
+      logic [47:0] quad [2][4];
+      for (int q = 0; q < 2; q++)
+        for (int k = 0; k < 4; k++) quad[q][k] = corner[0];
+      quad[triangle / 2][1 + triangle % 2] = corner[1];
+      quad[triangle / 2][2 + triangle % 2] = corner[2];
+      return pack_block(quad[0], quad[1], segment);
+    endfunction
+
+    // Searched case at one triangle number of all four blocks, its vertices
+    // rotated by the block number plus rotation, and an any-hit job along
+    // the case's ray in random axes. Over three rotations every vertex takes
+    // every place at every tile index.
+    static function logic [287:0] searched_leaf(int slot, int which, int triangle, int rotation);
+      int          vertex [3][3];
+      int          origin [3];
+      int          shear [2];
+      int          axis [3];
+      int          position [3];
+      int          kz;
+      int          step;
+      int          scale;
+      logic [47:0] corner [3];
+      logic [47:0] turned [3];
+      vec_t        start;
+      vec_t        direction;
+      searched_case(which, vertex, origin, shear);
+      kz   = rand_range(0, 2);
+      axis = '{(kz + 1) % 3, (kz + 2) % 3, kz};
+      for (int i = 0; i < 3; i++) begin
+        for (int a = 0; a < 3; a++) position[axis[a]] = vertex[i][a];
+        corner[i] = pack_vertex(position[0], position[1], position[2]);
+      end
+      for (int block = 0; block < 4; block++) begin
+        for (int i = 0; i < 3; i++) turned[i] = corner[(i + block + rotation) % 3];
+        stimulus::queue_fill(4 * slot + block, stimulus::corner_block(turned, triangle, 30'(rand32())));
+      end
+      step  = rand_range(-3, 3);
+      scale = rand_range(-4, 4);
+      for (int a = 0; a < 3; a++) start[axis[a]] = origin[a] / 8.0 * (2.0 ** scale);
+      direction[axis[0]] = shear[0] / 1048576.0 * (2.0 ** step);
+      direction[axis[1]] = shear[1] / 1048576.0 * (2.0 ** step);
+      direction[axis[2]] = 2.0 ** step;
+      return make_job(stimulus::new_ray_id(), start, direction, 32'hFF80_0000, FP32_POS_INF, scale, slot, 1'b1);
+    endfunction
+
     // Forget what waits behind the job and fill being offered
     static function void drop_waiting();
       while (job_queue.size() > (job_presenting ? 1 : 0)) void'(job_queue.pop_back());
@@ -1525,9 +1587,11 @@ module curve_intersector_tb;
     check_idle_status();
   endtask
 
-  // Any-hit jobs with 0, 1 and 16 hits under long stretches of res_ready low
+  // Any-hit jobs with 0, 1 and 16 hits under long stretches of res_ready low,
+  // then searched corners of the tile arithmetic at every tile index
   task automatic test_anyhit();
-    int want;
+    logic [287:0] searched [$];
+    int           want;
     for (int slot = 0; slot < 8; slot++) begin
       if (slot < 4) stimulus::build_stack(slot, 1'b1, slot == 1, 100);
       else if (slot < 6) stimulus::build_scatter(slot);
@@ -1554,6 +1618,20 @@ module curve_intersector_tb;
     res_mode = RES_RANDOM;
     res_percent = 50;
     random_jobs(120, 0, 8, 50, 4);
+    wait_idle();
+
+    // Searched corners at every tile index, four hits a job
+    for (int which = 0; which < SEARCHED_CASES; which++)
+      for (int triangle = 0; triangle < 4; triangle++)
+        for (int rotation = 0; rotation < 3; rotation++)
+          searched.push_back(stimulus::searched_leaf(8 + searched.size(), which, triangle, rotation));
+    wait_idle();
+    res_mode = RES_RANDOM;
+    foreach (searched[k]) begin
+      if (stimulus::count_hits(searched[k]) != 4)
+        report_error($sformatf("searched leaf %0d has %0d hits, not 4", k, stimulus::count_hits(searched[k])));
+      stimulus::queue_job(searched[k], chance(50) ? 0 : rand_range(0, 30));
+    end
     wait_idle();
     check_counters_exact();
   endtask

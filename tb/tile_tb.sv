@@ -718,19 +718,36 @@ module tile_tb;
     return (x < 0) ? -x : x;
   endfunction
 
+  // Seed r0 of a normalised determinant m (Specification, Division)
+  function automatic wide_t seed_of(wide_t norm);
+    int index;
+    index = int'(norm[22:17]);
+    return wide_t'(seed_c0(index)) - rne_shift(wide_t'(seed_c1(index)) * rne_shift(wide_t'(norm[16:0]), 7), 16);
+  endfunction
+
   // Distance quotient s (Specification, Division), 25 fraction bits
   function automatic wide_t distance_quotient(wide_t det_abs, wide_t depth_abs);
     wide_t norm;
     wide_t depth_norm;
     wide_t recip;
     wide_t correction;
-    int    index;
     norm       = sat_unsigned(rne_shift(det_abs <<< (44 - lead_one(det_abs)), 21), 24);
     depth_norm = sat_unsigned(rne_shift(depth_abs <<< (65 - lead_one(depth_abs)), 42), 24);
-    index      = int'(norm[22:17]);
-    recip      = wide_t'(seed_c0(index)) - rne_shift(wide_t'(seed_c1(index)) * rne_shift(wide_t'(norm[16:0]), 7), 16);
+    recip      = seed_of(norm);
     correction = (wide_t'(1) <<< 27) - rne_shift(norm * recip, 14);
     return rne_shift(rne_shift(depth_norm * recip, 14) * correction, 27);
+  endfunction
+
+  // Bits 22 to 0 of Vn r0 or Wn r0 are exactly 2^21, a tie that rounds down
+  // to the even bit 22
+  function automatic bit weight_tie(wide_t det_abs, wide_t edge_abs);
+    wide_t norm;
+    wide_t weight_norm;
+    int    shift;
+    shift       = 44 - lead_one(det_abs);
+    norm        = sat_unsigned(rne_shift(det_abs <<< shift, 21), 24);
+    weight_norm = sat_unsigned(rne_shift(edge_abs <<< shift, 21), 24);
+    return ((weight_norm * seed_of(norm)) & ((wide_t'(1) <<< 23) - 1)) == (wide_t'(1) <<< 21);
   endfunction
 
   // Vertex from ray-axis coordinates (along kx, ky, kz)
@@ -979,6 +996,36 @@ module tile_tb;
     end
   endtask
 
+  // Searched corners in all six vertex orders, from random axes, scales and
+  // Sz. The tie vertex is P2, P1 and P0 in turn, so each weight path meets it.
+  task automatic make_searched(int rounds);
+    logic [47:0] p [3];
+    wide_t       edge_fn [3];
+    wide_t       det;
+    wide_t       depth;
+    int          vertex [3][3];
+    int          origin [3];
+    int          shear [2];
+    bit          holds;
+    for (int n = 0; n < rounds; n++) begin
+      for (int which = 0; which < SEARCHED_CASES; which++) begin
+        searched_case(which, vertex, origin, shear);
+        last_built = fixed_ray(origin[0], origin[1], origin[2], shear[0], shear[1], random_sz());
+        for (int i = 0; i < 3; i++)
+          p[i] = ray_vertex(vertex[i][0], vertex[i][1], vertex[i][2], last_built.kz, last_built.swap);
+        tile_terms(p[0], p[1], p[2], last_built, edge_fn, det, depth);
+        if (which == 0) holds = magnitude(depth) == 1;
+        else holds = weight_tie(magnitude(det), magnitude(edge_fn[2]));
+        if (!edges_pass(edge_fn) || !holds)
+          report_error($sformatf("searched case %0d: det %0d, T %0d", which, det, depth));
+        for (int order = 0; order < 3; order++) begin
+          add_item(p[order], p[(order + 1) % 3], p[(order + 2) % 3], last_built, EXPECT_HIT);
+          add_item(p[order], p[(order + 2) % 3], p[(order + 1) % 3], last_built, EXPECT_HIT);
+        end
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1043,6 +1090,7 @@ module tile_tb;
         make_plane_leads();
         make_ties(150);
         make_saturating(6);
+        make_searched(20);
         wait_drained();
       end
       "reset": begin
