@@ -42,3 +42,4 @@ top_signoff_01,2026-12-23,curve_intersector,signoff,3.3,0,2.6,0,0,6436,43095,063
 top_layout_20,2026-12-23,curve_intersector,GDS,2.9,0.0,5.1,74,0,6392,42123,696707d,a held buffer at every input from placement on; 5 buffers added; every port meets a buffer
 top_signoff_02,2026-12-23,curve_intersector,signoff (stopped),,,,0,,,,7eb64cb,layout top_layout_19; IR passes; electrical fails on 2 fill inputs; stopped in DRC for the layout of top_layout_20
 tile_signoff_06,2026-12-23,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,696707d,SIGNOFF PASS again on the same layout; the report of tile_signoff_05 was lost to a run started into its folder
+top_signoff_03,2026-12-23,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,696707d,SIGNOFF PASS; 29 checks pass; IR 1.94%; figures recorded

@@ -1,4 +1,19 @@
 name,figure,value
+curve_intersector,bench_cycles_per_kleaf,2000
+curve_intersector,bench_latency_cycles,25
+curve_intersector,cell_area_um2,6391.62
+curve_intersector,core_area_um2,168919
+curve_intersector,die_area_um2,170738
+curve_intersector,excepted_endpoints,288
+curve_intersector,exceptions,18
+curve_intersector,hold_slack_ns,0.004171
+curve_intersector,max_delays_ns,0.909
+curve_intersector,period_ns,0.909
+curve_intersector,power_mw,370.223
+curve_intersector,setup_slack_ns,0.0078
+curve_intersector,synth_cells,23314
+curve_intersector,timed_endpoints,51990
+curve_intersector,wire_length_um,1.35559e+06
 triangle_tile,cell_area_um2,4422.96
 triangle_tile,core_area_um2,6966.21
 triangle_tile,die_area_um2,7151.32
