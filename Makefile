@@ -105,7 +105,9 @@ PROJECT_CHECKS := check-floorplan-tile check-floorplan-top scan-shift-tile scan-
                   check-floorplan-faults scan-shift-fault xcheck-top-fault vt-fault \
                   clock-report-fault flat-timing-fault
 
-project-checks:
+# The floorplan checks read the placed DEFs, which the layout targets leave
+# unwritten.
+project-checks: $(TILE)/placed.def $(TOP)/placed.def
 	status=0; \
 	for check in $(PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) > build/checks/$$check.make.log 2>&1; \
