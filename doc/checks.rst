@@ -433,6 +433,9 @@ top_layout_20. The floorplan check reads the placed databases, the others the
 routed ones, and flat timing reads the sign-off outputs of tile_signoff_06
 and top_signoff_03. Every check passed, and each fault run failed as it must.
 
+Run make_signoff_01 rebuilt both layouts from a clean checkout at commit
+2a68260 and gave the same figures, flat timing included.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33

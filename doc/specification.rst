@@ -547,6 +547,14 @@ Each bank's logic strip is 42 um wide. A tile's vertex pins end 15.2 um from
 its corner at the channel, so every vertex pin stands over the strip, and the
 vertex wires rise from the SRAM pin edges to the tiles inside it.
 
+The layout does not yet meet two parts of this budget. The router chooses
+the fill bus's route, and it crosses the SRAMs on M6 beside their pin edges.
+The tile's constants, hit outputs and controls stand over the SRAM beside
+the strip, so their wires leave the strip through the gaps between the SRAM
+and the tile rows. Global route keeps 74 tracks over its adjusted capacity
+there, and detailed route ends clean (run record Top: Port Hold, Routed
+Repair and the Strip, section 4).
+
 7. Clocks, Resets and Scan
 ==========================
 

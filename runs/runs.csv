@@ -43,3 +43,8 @@ top_layout_20,2026-12-23,curve_intersector,GDS,2.9,0.0,5.1,74,0,6392,42123,69670
 top_signoff_02,2026-12-23,curve_intersector,signoff (stopped),,,,0,,,,7eb64cb,layout top_layout_19; IR passes; electrical fails on 2 fill inputs; stopped in DRC for the layout of top_layout_20
 tile_signoff_06,2026-12-23,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,696707d,SIGNOFF PASS again on the same layout; the report of tile_signoff_05 was lost to a run started into its folder
 top_signoff_03,2026-12-23,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,696707d,SIGNOFF PASS; 29 checks pass; IR 1.94%; figures recorded
+make_signoff_01,2026-12-23,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,2a68260,make signoff from a clean checkout; SIGNOFF PASS (26 checks); same layout as tile_signoff_06
+make_signoff_01,2026-12-23,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,2a68260,make signoff from a clean checkout; SIGNOFF PASS (29 checks) and 16 of 16 own checks pass; 55 minutes in all; same layout as top_signoff_03
+top_layout_21,2026-12-23,curve_intersector,global route,-60.8,-860.1,-19.1,25,,6580,44335,uncommitted,soft blockages in the gaps over and under every SRAM; overflow from 74 to 25 but setup at global route 31 ps worse
+top_layout_22,2026-12-23,curve_intersector,detailed route (failed),-49.3,-1321.6,-15.6,96,2968,6614,44801,uncommitted,as top_layout_21 with the fill write data held to M6-M7; detailed route ended with 2968 violations and extraction refused 1072 shorts
+top_layout_23,2026-12-23,curve_intersector,GDS,-19.5,-3384.3,-12.6,25,0,6699,45901,uncommitted,as top_layout_21 to GDS; misses setup at SS and hold at FF after the routed repair; not kept

@@ -133,8 +133,79 @@ The last run, top_layout_20 with a held buffer at every input, kept 74
 tracks over. Its congestion map, drawn from the router's markers after
 repair over the placement, is ``doc/images/curve_intersector_congestion.png``.
 
-4. Not Run
+4. Causes at the SRAM Corners and Three More Tries
+==================================================
+
+The nets of each overflowing gcell edge in top_layout_20 were traced to
+their pins. Two groups stand out.
+
+- The tile's pin edge is 45.7 um long from its corner, and only its first
+  16 um (the vertex group) stand over the 42 um strip. The ray constants,
+  the hit outputs and the controls stand over the SRAM beside the strip, so
+  some 290 wires for each tile leave the strip through the 9 um gaps between
+  the SRAM and the tile row. The placer had also put the bank's broadcast
+  registers and their inverters into the mouths of those gaps.
+- The fill write data of every bank share one net a bit. Their repeaters
+  sit in the strips, and the wires to the banks further west cross each
+  SRAM on M6, the only east-west layer over it, and crowd it beside the pin
+  edge, where the M5 and M6 straps leave few tracks.
+
+Three changes were tried on the flow of commit 2a68260. None was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - Run
+     - Change
+     - Overflow
+     - Setup SS
+     - Hold FF
+   * - top_layout_20
+     - None (the signed-off layout)
+     - 74
+     - +2.9
+     - +5.1
+   * - top_layout_21
+     - Soft blockages over the gaps above and below every SRAM, to global
+       route only
+     - 25
+     - -60.8
+     - -19.1
+   * - top_layout_22
+     - As top_layout_21, with the fill write data held to M6 and M7
+     - 96
+     - -49.3
+     - -15.6
+   * - top_layout_23
+     - As top_layout_21, to GDS
+     - 25
+     - -19.5
+     - -12.6
+
+Slack is the flow's own, at global route for top_layout_21 and 22 and after
+the routed repair for top_layout_23. The blockages took two thirds of the
+overflow away, and what is left lies on M6 over the SRAMs of bank 1 beside
+their pin edges, on fill nets. The broadcast registers, pushed out of the
+gaps, moved away from the tile pins that they drive. Setup at SS then
+missed by 19.5 ps and hold at FF by 12.6 ps after the routed repair, so the
+change would cost the layout its sign-off. Holding the fill nets to M6 and
+M7 made the overflow worse, the detailed route ended its passes with 2,968
+violations, and extraction refused the 1,072 shorts that were left. The
+paths of top_layout_23 were not kept, because the build of the committed
+flow that followed replaced its reports. That build gave top_layout_20 again,
+with the same DEF and figures.
+
+The cause points to the tile's pin order and to the route of the fill bus,
+which the specification puts over the north tile row. A tile whose pins all stand
+over the strip would need a shorter pin edge, or a strip wider than the
+banks leave room for (about 101 um against 92). Both are changes to the
+architecture and need their own review. The item stays open with its best
+signed-off figure, 74 tracks.
+
+5. Not Run
 ==========
 
-Flat timing on these layouts waits for their sign-off outputs. The routed
-repair was not tried on the tile, which meets its targets without it.
+Flat timing and sign-off ran on top_layout_20 only (top_signoff_03 and
+make_signoff_01). The routed repair was not tried on the tile, which meets
+its targets without it.
