@@ -74,9 +74,11 @@ The faults found in the plan are listed below.
      - The reduction is a chain from bank 3 to the west end, so one link
        crosses each SRAM column, and the fill bus runs over the north tile
        row. The spine needs about 55% of its tracks.
-     - The top's global route, runs top_layout_12 to top_layout_19 with
-       the congestion picture. A few tracks over the router's adjusted
-       capacity remain beside the SRAM pin edges (open)
+     - The top's global route, runs top_layout_12 to top_layout_23 with
+       the congestion picture. In the signed-off layout (top_layout_20)
+       74 tracks over the router's adjusted capacity remain beside the SRAM
+       pin edges, and the fill bus crosses the SRAMs on M6 instead of the
+       north tile row (open)
    * - 5:2 at 52% leaves a 42 um spine, below the 46.8 um SRAM, and an SRAM
        turned R90 breaks the V4 cut spacing on its 48 nm pin pitch.
      - medium
