@@ -501,8 +501,9 @@ The pins of the top are placed as listed below.
 
 Utilization at the top is the standard-cell area of every level (top and all
 tiles, scan flip-flops included, taps and fill excluded) plus the SRAM area,
-over the top's core area, and is 52%. The planned areas are listed below;
-the first synthesis corrects them (Run Records).
+over the top's core area, and is 52%. The planned sizes are listed below.
+The tile's row is its first estimate, and the top's row is the count of
+synthesis at the frozen RTL (run synth_03).
 
 .. list-table::
    :header-rows: 1
@@ -515,20 +516,32 @@ the first synthesis corrects them (Run Records).
      - 448,000
      - 68,200
    * - Top's own logic
-     - 19,500
-     - 2,960
+     - 23,338
+     - 3,765
    * - 8 SRAMs (33.25 by 46.8 um)
      - 
      - 12,450
    * - Total
-     - 467,500
-     - 83,600
+     - 471,338
+     - 84,415
+
+The top's own logic is well above the requirements' estimate of about 14,000
+cells because of its registers. Synthesis keeps 8,883 flip-flops in it, most
+of them in the result queue (about 1,900), the any-hit store (about 1,600),
+the segment-index delays of the bank nodes (about 1,100), the bank registers
+of the ray broadcast (about 900) and the fill buffer (about 520), and each
+flip-flop comes with its input logic.
 
 At 52% the core is about 161,000 um2. The SRAM is 46.8 um tall, so the spine
 is about 48 um and the die about 258 um tall. The width is then about 623 um
 with 9 um channels, which gives 2.4:1. Exactly 5:2 would need a 42 um spine,
 below the SRAM, so the outline keeps the SRAMs upright and comes out at about
 2.4:1.
+
+The outline is frozen with the RTL. The die of the top is at most
+171,500 um2 and that of the tile at most 7,200 um2, the outlines that 52% and
+58% give at the frozen content (170,738 and 7,151 um2 in run make_signoff_01),
+with room for grid rounding only.
 
 6.3 Spine Tracks
 ----------------

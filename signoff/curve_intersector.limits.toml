@@ -69,3 +69,7 @@ max = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+[[goal]]
+figure = "die_area_um2"
+max = 171500
