@@ -31,7 +31,8 @@ SCAN_TILE_NETLIST ?= $(FLOW_BUILD)/triangle_tile/placed.v
 SCAN_TOP_DEF      ?= $(FLOW_BUILD)/curve_intersector/placed.def
 SCAN_TOP_NETLIST  ?= $(FLOW_BUILD)/curve_intersector/placed.v
 
-.PHONY: scan-shift-tile scan-shift-top scan-shift-fault xcheck-top xcheck-top-fault
+.PHONY: scan-shift-tile scan-shift-top scan-shift-fault xcheck-top xcheck-top-fault \
+        xcheck-netlist-tile xcheck-netlist-top xcheck-netlist-fault
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -96,3 +97,63 @@ xcheck-top-fault:
 	! $(call xcheck_run,$(CHECKS)/xcheck_fault,$(addprefix $(CHECKS)/xcheck_fault/,$(XCHECK_RTL)))
 	grep -m 3 -E "^violation: res_valid is [xz]" $(CHECKS)/xcheck_fault/sim.log
 	grep -q "xcheck FAILED" $(CHECKS)/xcheck_fault/sim.log
+
+# ------------------------------------------------------------------------------
+# Unknown control outputs after reset, routed netlists
+# ------------------------------------------------------------------------------
+XCHECK_TILE_NETLIST    ?= $(FLOW_BUILD)/triangle_tile/results/asap7/triangle_tile/base/6_final.v
+XCHECK_TOP_NETLIST     ?= $(FLOW_BUILD)/curve_intersector/results/asap7/curve_intersector/base/6_final.v
+XCHECK_NETLIST_TIMEOUT := timeout 600
+XCHECK_FAULT           := $(CHECKS)/xcheck_netlist_fault
+
+# $(1) run folder, $(2) top module, $(3) netlists, $(4) macro models
+define xcheck_netlist_files
+	rm -rf $(1) && mkdir -p $(1)
+	$(PYTHON) scripts/xcheck_netlist.py --top $(2) --netlist $(3) --models $(CELL_MODELS) \
+	  $(if $(4),--macro-models $(4)) --work $(1) > $(1)/files.log 2>&1 || (cat $(1)/files.log; false)
+	cat $(1)/files.log
+endef
+
+# $(1) run folder, $(2) testbench
+xcheck_netlist_run = $(XCHECK_NETLIST_TIMEOUT) /usr/bin/time -v -o $(1)/sim.time \
+                       $(SIMULATOR) sim -f $(1)/files.f scripts/$(2).sv --top $(2) -nospecify \
+                       --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(1)/sim.log 2>&1
+
+# $(1) run folder
+define xcheck_netlist_verdict
+	grep -E "^(xcheck|violation)" $(1)/sim.log
+	grep -hE "Elapsed|Maximum resident" $(1)/sim.time
+	grep -q "^xcheck passed" $(1)/sim.log
+endef
+
+xcheck-netlist-tile:
+	$(call xcheck_netlist_files,$(CHECKS)/xcheck_netlist_tile,triangle_tile,$(XCHECK_TILE_NETLIST))
+	$(call xcheck_netlist_run,$(CHECKS)/xcheck_netlist_tile,xcheck_tile_tb) \
+	  || (tail -30 $(CHECKS)/xcheck_netlist_tile/sim.log; false)
+	$(call xcheck_netlist_verdict,$(CHECKS)/xcheck_netlist_tile)
+
+xcheck-netlist-top:
+	$(call xcheck_netlist_files,$(CHECKS)/xcheck_netlist_top,curve_intersector,\
+	  $(XCHECK_TOP_NETLIST) $(XCHECK_TILE_NETLIST),model/$(SRAM).sv)
+	$(call xcheck_netlist_run,$(CHECKS)/xcheck_netlist_top,xcheck_tb) \
+	  || (tail -30 $(CHECKS)/xcheck_netlist_top/sim.log; false)
+	$(call xcheck_netlist_verdict,$(CHECKS)/xcheck_netlist_top)
+
+# The flop behind hit_valid in a copy of the tile, and the one behind
+# res_valid in a copy of the top, take D from their own state. Both runs
+# must fail on that output.
+xcheck-netlist-fault:
+	rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)
+	$(PYTHON) tests/faults/hold_output_flop.py --netlist $(XCHECK_TILE_NETLIST) --port hit_valid \
+	  --out $(XCHECK_FAULT)/triangle_tile.v
+	$(call xcheck_netlist_files,$(XCHECK_FAULT)/tile,triangle_tile,$(XCHECK_FAULT)/triangle_tile.v)
+	! $(call xcheck_netlist_run,$(XCHECK_FAULT)/tile,xcheck_tile_tb)
+	grep -m 3 -E "^violation: hit_valid is [xz]" $(XCHECK_FAULT)/tile/sim.log
+	grep -q "xcheck FAILED" $(XCHECK_FAULT)/tile/sim.log
+	$(PYTHON) tests/faults/hold_output_flop.py --netlist $(XCHECK_TOP_NETLIST) --port res_valid \
+	  --out $(XCHECK_FAULT)/curve_intersector.v
+	$(call xcheck_netlist_files,$(XCHECK_FAULT)/top,curve_intersector,\
+	  $(XCHECK_FAULT)/curve_intersector.v $(XCHECK_TILE_NETLIST),model/$(SRAM).sv)
+	! $(call xcheck_netlist_run,$(XCHECK_FAULT)/top,xcheck_tb)
+	grep -m 3 -E "^violation: res_valid is [xz]" $(XCHECK_FAULT)/top/sim.log
+	grep -q "xcheck FAILED" $(XCHECK_FAULT)/top/sim.log
