@@ -96,14 +96,16 @@ signoff-top: layout-top
 ROUTED_CHECKS := VT_TILE_DEF=$(ROUTED_TILE).def VT_TOP_DEF=$(ROUTED_TOP).def \
                  SCAN_TILE_DEF=$(ROUTED_TILE).def SCAN_TILE_NETLIST=$(ROUTED_TILE).v \
                  SCAN_TOP_DEF=$(ROUTED_TOP).def SCAN_TOP_NETLIST=$(ROUTED_TOP).v \
-                 CLOCK_SPEF_TILE=$(ROUTED_TILE).spef CLOCK_SPEF_TOP=$(ROUTED_TOP).spef
+                 CLOCK_SPEF_TILE=$(ROUTED_TILE).spef CLOCK_SPEF_TOP=$(ROUTED_TOP).spef \
+                 XCHECK_TILE_NETLIST=$(ROUTED_TILE).v XCHECK_TOP_NETLIST=$(ROUTED_TOP).v
 
 # Utilization and the floorplan targets are judged on the placed layouts.
 # Each check also runs once on a bad input, which it must fail.
 PROJECT_CHECKS := check-floorplan-tile check-floorplan-top scan-shift-tile scan-shift-top \
-                  xcheck-top vt-tile vt-top clock-report-tile clock-report-top flat-timing \
-                  check-floorplan-faults scan-shift-fault xcheck-top-fault vt-fault \
-                  clock-report-fault flat-timing-fault
+                  xcheck-top xcheck-netlist-tile xcheck-netlist-top vt-tile vt-top \
+                  clock-report-tile clock-report-top flat-timing \
+                  check-floorplan-faults scan-shift-fault xcheck-top-fault xcheck-netlist-fault \
+                  vt-fault clock-report-fault flat-timing-fault
 
 # The floorplan checks read the placed DEFs, which the layout targets leave
 # unwritten.

@@ -28,7 +28,10 @@ as well. The make targets are listed below.
    * - ``scan-shift-tile``, ``scan-shift-top``, ``scan-shift-fault``
      - Shift through every chain of the stitched netlist (section 2)
    * - ``xcheck-top``, ``xcheck-top-fault``
-     - Control outputs known after reset (section 3)
+     - Control outputs known after reset in the RTL (section 3.1)
+   * - ``xcheck-netlist-tile``, ``xcheck-netlist-top``,
+       ``xcheck-netlist-fault``
+     - The same on the routed netlists (sections 3.2 and 3.3)
    * - ``vt-tile``, ``vt-top``, ``vt-fault``
      - Vt mix and leakage per partition (section 4)
    * - ``clock-report-tile``, ``clock-report-top``, ``clock-report-fault``
@@ -202,6 +205,9 @@ run to fail and name the chain.
 3. Control Outputs After Reset
 ==============================
 
+3.1 RTL Run
+-----------
+
 ``xcheck-top`` simulates the top's RTL in four states from X. Both resets
 assert at time 0 and are held for their minimum lengths (Interface, Reset):
 ``rst_n`` for 24 ``clk`` cycles and ``presetn`` for 4 ``pclk`` cycles, each
@@ -217,6 +223,118 @@ Z fails the run, and so does a missing result or an access that is never
 accepted. ``xcheck-top-fault`` runs the same testbench on a copy of the RTL in
 which ``res_valid`` has no reset, and requires the run to fail on
 ``res_valid``.
+
+3.2 Routed Netlists
+-------------------
+
+In the RTL the simulator reads an unknown condition as false, which the
+gates do not. The gates also hold scan flip-flops without reset, ICG clock
+gates and logic that synthesis has remapped. ``xcheck-netlist-tile`` and
+``xcheck-netlist-top`` therefore repeat the run on the routed netlist of each
+level (``6_final.v``, or another netlist given in ``XCHECK_TILE_NETLIST`` and
+``XCHECK_TOP_NETLIST``). The cells are the kit's Verilog models without
+timing, with the RVT models renamed for LVT and SLVT, and every flip-flop
+starts at X. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. A
+netlist that cannot be read, a cell without a model, an error of the
+simulator and a run longer than 600 s each fail the check.
+
+The top's run uses the testbench of section 3.1 unchanged, with the routed
+tile netlist in all 16 tile instances and the SRAM model of the RTL run, and
+holds the same rules.
+
+The tile has a testbench of its own. ``clk`` runs at 909 ps and ``rst_n`` is
+held low for 24 cycles, because the tile's reset is the top's internal reset,
+which lasts as long as ``rst_n`` at the top. Twelve triangles follow the
+release, two to four edges apart. Each input group is driven only for the
+edge that samples it (Specification, Tile Ports) and is X at every other
+edge, so no control output can depend on a stale operand. The run fails
+unless exactly twelve ``hit_valid`` pulses come out, and the rule for each
+output is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Output
+     - Class
+     - Rule
+   * - ``hit_valid``, ``hit_found``
+     - Control
+     - Known at every falling edge from the first rising edge in reset,
+       since both are reset synchronously
+   * - ``hit_t``, ``hit_u``, ``hit_v``
+     - Data
+     - Known whenever ``hit_valid`` is 1, and may be X otherwise
+   * - ``scan_out``
+     - Scan
+     - Not checked, since each bit is the last flip-flop of a chain
+
+3.3 Planted Faults
+------------------
+
+``xcheck-netlist-fault`` copies both routed netlists and feeds the D pin of
+the flip-flop behind one output from its own QN through an added inverter.
+That flip-flop then ignores its reset and keeps its unknown start state. The
+faults are listed below, and each run must fail with a ``violation:`` line
+that names the output as X.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Flip-flop
+     - Expected message
+   * - Tile
+     - ``stage_valid[18]``
+     - ``hit_valid is x``
+   * - Top
+     - ``u_result_queue.res_valid``
+     - ``res_valid is x``
+
+3.4 Not Checked
+---------------
+
+The netlist runs have no delays, so glitches, clock gate races and hold
+faults are not seen. The SRAM model is behavioural and reads an X on
+``ce_in`` or ``we_in`` as 0. Each run covers one seed, a few hundred cycles
+and nearest-hit jobs only. The any-hit store, a reset of one domain while the
+other runs, a reset in the middle of traffic and the shift mode are not
+simulated. Only the ports are sampled, so an internal X that reaches no
+checked output within the run is not reported.
+
+3.5 Runs on the Routed Layouts
+------------------------------
+
+The runs were made on the routed netlists of tile_layout_08 and
+top_layout_20 with seed 1 and four threads. Both passed with 0 unknown
+samples, and both faults failed as required. Seeds 2 to 8 passed as well,
+and so did the sign-off netlists of both levels (``final.v``) with seed 1.
+The figures of the seed 1 runs on the routed netlists are listed below, as
+ranges over repeated runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Tile
+     - Top
+   * - Standard cells in the netlists
+     - 31,560
+     - 42,123 and 16 tiles
+   * - Cycles simulated
+     - 223 ``clk``
+     - 423 ``clk``, 77 ``pclk``
+   * - Results
+     - 12 of 12 triangles
+     - 6 of 6 jobs
+   * - Run time of the simulator
+     - 0.4 to 0.5 s
+     - 1.5 to 2.0 s
+   * - Peak memory
+     - 0.25 GB
+     - 0.87 to 1.05 GB
 
 4. Vt Mix and Leakage
 =====================
@@ -462,8 +580,8 @@ Run make_signoff_01 rebuilt both layouts from a clean checkout at commit
      - 4 chains passed
      - 72 chains passed
    * - Four-state run
-     -
-     - 0 unknown samples
+     - 0 unknown samples (netlist)
+     - 0 unknown samples (RTL and netlist)
    * - SLVT, RVT
      - 24.0 %, 39.5 %
      - 20.4 %, 69.2 %
@@ -483,5 +601,5 @@ Run make_signoff_01 rebuilt both layouts from a clean checkout at commit
 The clock report reads the extracted wires with the late arrivals and the
 SDC's derates at SS, so its skew is larger than the sign-off command's. The
 tiles' clock pins arrive 240.7 ps ahead of the top's registers, about one
-tile insertion delay. The four-state run is an RTL simulation and has not
-run on a netlist.
+tile insertion delay. The four-state runs of the netlists carry no delays
+(section 3.4).
