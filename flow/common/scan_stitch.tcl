@@ -28,15 +28,14 @@ proc centre {inst} {
          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Rows of flops in bands 5 um high, alternating in direction. The sort by
-# band comes last, since a stable sort keeps the order within a band.
+# Rows of flops in bands 5 um high, alternating in direction.
 proc serpentine {flops upward {band 5.0}} {
     set keyed [lmap flop $flops {
         lassign [centre $flop] x y
         set row [expr {int($y / $band)}]
         list [expr {$upward ? $row : -$row}] [expr {$row % 2 ? -$x : $x}] $flop
     }]
-    lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+    lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
 }
 
 # A chain runs up the west half of its slice and back down the east half, so
