@@ -1,5 +1,5 @@
 .. ============================================================================
-.. integration.rst : notes for the integration of the block
+.. integration.rst : hand-off views and notes for chip integration
 .. ============================================================================
 
 =======================================
@@ -9,57 +9,481 @@ Curve Intersector: Integration Notes
 1. Deliverables
 ===============
 
-The block is delivered as a hard macro with the views listed below. Each view
-is built by ``make`` from this repository. The tile's views are built for the
-top and are not needed by the integration.
+The block is delivered as the hard macro ``curve_intersector``, which holds
+16 hardened ``triangle_tile`` instances (``u_tile_0`` to ``u_tile_15``) and
+eight ``fakeram7_64x256`` SRAMs. ``make handoff`` collects or writes every
+view that integration takes into ``build/handoff``, from the routed layouts
+of both levels and their sign-off runs. The build stops when a source or a
+view is missing or empty, when a level's sign-off run did not pass, or when
+that run judged another DEF than the one handed off. It ends with a list of
+the views and their sizes. ``make handoff-faults`` runs the build and its
+checks once on planted faults, each of which must fail.
+
+The views are listed below with the make target that builds each. Files
+that an earlier target builds are copied by ``handoff``, and the ones marked
+``handoff`` alone are written by it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 34 18 14 34
 
-   * - View
-     - Use
-   * - GDS of ``curve_intersector`` and ``triangle_tile``
-     - Merged layout; the top's GDS holds the tiles by reference
-   * - LEF abstract
-     - Placement and routing of the parent
-   * - Liberty at SS, TT and FF
-     - Timing of the parent; each corner is written in a session of its own,
-       from constraints without a driving cell on the clock
-   * - Netlist and SPEF
-     - Flat timing and gate-level simulation of the parent
-   * - SDC by mode (``func``, ``shift``)
-     - Constraints of the block's own ports
+   * - File
+     - View
+     - Corner, mode
+     - Target
+   * - ``curve_intersector.gds``
+     - Layout, tiles merged
+     - 
+     - ``gds-top``
+   * - ``triangle_tile.gds``
+     - Layout
+     - 
+     - ``gds-tile``
+   * - ``curve_intersector.lef``
+     - Abstract
+     - 
+     - ``handoff``
+   * - ``triangle_tile.lef``
+     - Abstract
+     - 
+     - ``views-tile``
+   * - ``curve_intersector_SS.lib``, ``_FF.lib``
+     - Timing model
+     - SS, FF
+     - ``handoff``
+   * - ``triangle_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model
+     - SS, TT, FF
+     - ``views-tile``
+   * - ``curve_intersector.v``
+     - Final netlist
+     - 
+     - ``final-top``
+   * - ``triangle_tile.v``
+     - Final netlist
+     - 
+     - ``final-tile``
+   * - ``curve_intersector_SS.spef``, ``_FF.spef``
+     - Parasitics
+     - SS, FF
+     - ``signoff-top``
+   * - ``triangle_tile_SS.spef``, ``_FF.spef``
+     - Parasitics
+     - SS, FF
+     - ``signoff-tile``
+   * - ``curve_intersector.MODE.CORNER.sdc``
+     - Constraints
+     - SS, FF; func, shift
+     - ``handoff``
+   * - ``triangle_tile.MODE.CORNER.sdc``
+     - Constraints
+     - SS, FF; func, shift
+     - ``handoff``
 
-2. Clocks and Resets
-====================
+The released design is taken from the folders in the make variables below.
+By default they name the closed layouts, runs tile_layout_08 and
+top_layout_20, signed off as tile_signoff_06 and top_signoff_03.
+``HANDOFF_VARIANT=recovered`` takes the Vt-recovered layouts, their tile
+views and their sign-off runs instead, and each folder can also be given on
+its own.
 
-``clk`` (0.909 ns) and ``pclk`` (5.0 ns) are asynchronous. ``clk`` enters at
-the centre of the south edge, beside ``pclk``. Each reset may be driven from
-any source, since both its edges pass through the block's own synchronizer.
-It must stay asserted for the minimum length given in the Interface (Reset),
-with the domain's clock running. Both clocks must run during a reset of the
-compute domain, since the APB domain sees the reset through a synchronizer.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
 
-The port budgets count from the mean arrival of the clock at the block's port
-registers. The parent must deliver ``job_*`` with 590 ps, ``fill_*`` with 410 ps and ``res_*`` with
-455 ps of the period outside the block, and ``apb_*`` with 2.0 ns of the
-``pclk`` period.
+   * - Variable
+     - Closed design (default)
+     - ``HANDOFF_VARIANT=recovered``
+   * - ``HANDOFF_TILE_RESULTS``
+     - ``build/flow/triangle_tile/results/asap7/triangle_tile/base``
+     - ``.../triangle_tile/recovered``
+   * - ``HANDOFF_TOP_RESULTS``
+     - ``build/flow/curve_intersector/results/asap7/curve_intersector/base``
+     - ``.../curve_intersector/recovered``
+   * - ``HANDOFF_TILE_VIEWS``
+     - ``build/flow/triangle_tile/views``
+     - ``build/flow/triangle_tile/views_recovered``
+   * - ``HANDOFF_TILE_SIGNOFF``
+     - ``build/signoff/triangle_tile``
+     - ``build/signoff/triangle_tile_recovered``
+   * - ``HANDOFF_TOP_SIGNOFF``
+     - ``build/signoff/curve_intersector``
+     - ``build/signoff/curve_intersector_recovered``
 
-3. Power
+The figures in these notes come from the closed design, and each names its
+run. Figures marked "renew" must be read again from the recovered design
+once it is released.
+
+2. Views
 ========
 
-The block's supply pins are on M9 (VDD and VSS straps across the die), with
-M8 beneath. The static IR-drop limit of 3% per rail is shared as 2.0% in the
-top and 1.0% in the tile, so the parent's grid must deliver the supply at the
-block's M9 pins within its own share. Each SRAM is counted at 3.5 mW.
+2.1 Layout
+----------
 
-4. Scan
+The top's stream is merged. It defines ``triangle_tile`` once, with the
+tile's whole layout, and places it 16 times by reference. The build checks
+that the tile cell in the top's stream draws the same geometry as the tile's
+own stream, cell by cell. Cells that both streams define (the standard
+cells) are merged by name, so their shapes stand twice in the top's stream
+with the same geometry. The SRAM cell is placed eight times without layout,
+since the kit's ``fakeram7_64x256`` has an abstract only. The chip must
+supply the SRAM's layout and views under the same name and footprint.
+
+2.2 Abstracts
+-------------
+
+Both abstracts are written from the routed database with every occupied
+layer blocked over the whole block (M1 to M9 at the top, M1 to M5 in the
+tile), so no wire of the parent may cross the block. The top's
+signal pins are on M4 to M7 and its supply pins on M9 (sections 3 and 4).
+
+2.3 Timing Models
+-----------------
+
+Each timing model is written in a session of its own, one corner loaded,
+from the routed database with extracted parasitics. The constraints lose
+their ``set_driving_cell`` lines, which would count the port driver into
+every arc, and the layout flow's multicycle paths on ``scan_en`` and
+``test_mode``, so that those inputs keep their single-cycle setup. The clock
+source latency is 0, so every arc counts from the block's clock pin. The
+parent adds its own drivers and its own clock insertion up to that pin.
+
+The layout tool's model leaves out the path exceptions that end at a clock
+(``-to``). The top's model is therefore tighter than its constraints on the
+paths from ``scan_en`` and ``test_mode`` into the ``pclk`` domain, which the
+model's constraints bound at 10 ns. The crossing bounds between ``clk`` and
+``pclk`` lie inside the block and take no part in the model.
+
+The build reads every port of the job, fill, result and APB groups in the
+top's model. Each input must have a setup and a hold arc and each output a
+clock-to-output arc, all to the group's clock and within one period. The
+APB inputs that the block never reads (Interface, Registers) may have none.
+The slack that the model gives at the port budgets of section 5.3, at the
+tables' first point and a 5 fF load, must not fall below -10 ps. The
+worst slack of each group from the models of top_layout_20 is listed below
+(renew). The hold columns take the worse of the inputs' hold and the
+outputs' earliest change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 13 13
+
+   * - Group
+     - Clock
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Output, SS (ps)
+     - Setup, FF (ps)
+     - Hold, FF (ps)
+     - Output, FF (ps)
+   * - Job
+     - ``clk``
+     - 56.3
+     - 56.6
+     - 89.5
+     - 177.0
+     - 19.5
+     - 164.2
+   * - Fill
+     - ``clk``
+     - 124.0
+     - 33.1
+     - 133.9
+     - 267.2
+     - 15.5
+     - 293.5
+   * - Result
+     - ``clk``
+     - 81.2
+     - 80.7
+     - 101.7
+     - 225.2
+     - 40.4
+     - 255.9
+   * - APB
+     - ``pclk``
+     - 1974.9
+     - 51.8
+     - 2628.8
+     - 2494.8
+     - 20.2
+     - 2815.9
+
+These slacks check the models' arcs and are no sign-off figures. The top
+was signed off with the tile's models, and the flat timing of the top with
+all 16 tiles passed on the same layouts (Project Checks, Status).
+
+2.4 Netlists and Parasitics
+---------------------------
+
+The netlists are those of the final stage of each level. They hold no fill,
+tap or decap cells, and the top's netlist holds the tiles and SRAMs as
+instances of their own names.
+
+The parasitics are those of the sign-off runs, extracted from the routed
+layouts with the platform's extraction rules. They are handed off rather
+than the flow's own extraction because sign-off timing was judged on them,
+and the constraints in section 2.5 resolve to the same reference registers
+on them. The kit has a single set of extraction rules, so the SS and FF
+files are the same. A plain OpenSTA session reads each netlist with its
+SPEF without a warning. The drivers that the top's SPEF leaves out (456 in
+top_layout_20, renew) drive no load.
+
+2.5 Constraints
+---------------
+
+The project's constraints take their port budgets from the mean clock
+arrival at the block's registers, through the sign-off command's helper,
+which no plain timing session has. The build resolves them once for each
+level, mode and corner in an OpenROAD session on the routed DEF and the
+SPEF above, and writes them out with ``write_sdc``. Each written file names
+the register nearest the mean arrival as the ``-reference_pin`` of its port
+delays, and names no helper. The reference register differs by corner,
+since the mean arrival is taken at each corner, so each corner has its own
+file. The functional mode holds ``scan_en`` and ``test_mode`` at 0 and shift
+mode holds them at 1.
+
+Each written file is then read by OpenSTA with the final netlist, the SPEF
+and the corner's libraries, and any warning fails the build. The worst
+slack of that session equals sign-off's in every level, mode and corner of
+the closed design, and the reference registers equal those that sign-off
+chose. The layout tool's session picked other reference registers on the
+same layout, so OpenROAD resolves the constraints.
+
+The kit's clock gates (``ICGx*``) condition the falling arc from ``CLK`` to
+``GCLK`` on their enables. With ``test_mode`` held at 1, OpenSTA then passes
+no clock through the gates, and every register behind a gate goes
+unclocked in shift mode. The build reads copies of the kit's sequential
+libraries with that condition removed from the ten gate cells of each
+library, as sign-off does. The chip must do the same to time the shift
+mode.
+
+The reference registers of the closed design are listed below (renew).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 36 36
+
+   * - Level
+     - Clock
+     - SS
+     - FF
+   * - Top
+     - ``clk``
+     - ``u_hit_reduction.g_bank[2].u_node.capture_v_q[0][14]``
+     - ``u_hit_reduction.g_bank[2].u_node.capture_v_q[2][0]``
+   * - Top
+     - ``pclk``
+     - ``u_apb_regs.apb_prdata[26]``
+     - ``u_apb_regs.u_ack_sync.stage2_q``
+   * - Tile
+     - ``clk``
+     - ``u_edge.sum_w_s6[19]``
+     - ``u_range_delay.g_copy[5].held[49]``
+
+3. Pins
+=======
+
+The top's die is 625.482 by 272.970 um, and its pins lie on three edges.
+Neighbouring pins alternate between two layers at a 0.096 um pitch. The
+runs of the routed top (top_layout_20) are listed below, with the span of
+each run along its edge from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 40 34
+
+   * - Edge
+     - Layers
+     - Pins
+     - Span (um)
+   * - West
+     - M4, M6
+     - ``job_*`` (290), then ``res_*`` (114)
+     - y 117.13 to 144.91, then 144.97 to 155.86
+   * - North
+     - M5, M7
+     - ``fill_*`` (522)
+     - x 287.72 to 337.74
+   * - South
+     - M5, M7
+     - ``apb_*`` (88)
+     - x 301.36 to 309.71
+   * - South
+     - M5, M7
+     - ``presetn``, ``pclk``, ``clk``, ``rst_n``
+     - x 309.80, 309.90, 310.00, 310.10
+   * - South
+     - M5, M7
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (146)
+     - x 310.19 to 324.11
+
+The layer of each pin is given in the abstract. ``clk`` and ``presetn`` are
+on M5, and ``pclk`` and ``rst_n`` on M7.
+
+The tile's pins all lie on M5 on the edge that faces the spine. Its
+abstract and timing models are handed off for reference and for flat
+timing, and the chip makes no connection to a tile.
+
+4. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V at TT (0.63 V
+at SS and 0.77 V at FF). Both are pins on M9, 58 straps a rail, 1.6 um wide
+and 10.8 um apart, which run north and south over the core's height. M8
+lies beneath them. The block draws 370 mW at TT on the bench's workload
+(top_signoff_03), about 0.53 A, of which the tiles and SRAMs take 355 mW.
+
+The static IR-drop budget of 3% per rail is shared as 2.0% in the top and
+1.0% in the tile (Specification, Power and Vt), so at those limits no part
+of it is left to the chip. Both levels were measured with the supply held
+at every point of every M9 strap, so the drop of the chip's grid down to the
+straps, and along them between the chip's feed points, is the chip's own
+and comes on top of the block's. The measured drops of the closed design,
+and the part of the 3% that they leave, are listed below (renew).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - Top, limit 2.0%
+     - 1.67%
+     - 1.94%
+     - top_signoff_03
+   * - Tile, limit 1.0%, worst rail
+     - 0.20%
+     - 0.20%
+     - tile_signoff_06
+   * - Left of the 3% budget
+     - 1.13% (7.9 mV)
+     - 0.86% (6.0 mV)
+     - 
+
+The chip may take the measured margin only on the measured design, so a
+chip budget that counts on it must be checked again on the recovered
+layouts.
+
+5. Clocks
+=========
+
+5.1 Entry Points
+----------------
+
+``clk`` (0.909 ns) and ``pclk`` (5.0 ns) are asynchronous and enter near the
+centre of the south edge (section 3). ``clk`` reaches the top's registers,
+the 16 tile clock pins and the eight SRAM clock pins through one balanced
+tree. ``pclk`` reaches only the APB logic.
+
+5.2 Insertion Delay
+-------------------
+
+The insertion delays of the routed top (top_layout_20) are listed below
+(renew). They count from the clock pin with an ideal edge, as the timing
+models do, and were read by ``make handoff``. A tile's registers lie the
+tile's own insertion behind its clock pin, read from the tile's SS and FF
+views (tile_layout_08).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - Top's ``clk`` registers, mean
+     - 486.0
+     - 308.9
+   * - Tile clock pins (16)
+     - 272.5 to 296.9
+     - 180.3 to 201.8
+   * - Tile registers behind the tile's clock pin
+     - 163.5 to 220.3
+     - 98.2 to 136.6
+   * - SRAM clock pins (8)
+     - 428.7 to 464.3
+     - 276.7 to 299.6
+   * - ``pclk`` registers, mean
+     - 88.5
+     - 58.2
+
+Sign-off counts the port budgets from the clock port driven by a BUFx4 cell,
+and from there the mean arrival at the top's registers is 499.8 ps at SS,
+380.3 ps at TT and 314.8 ps at FF for ``clk``, and 120.1, 86.7 and 69.1 ps
+for ``pclk`` (top_signoff_03, renew). The SRAM clock pins lead the top's
+registers on purpose (Specification, Clocks).
+
+5.3 Port Budgets
+----------------
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The parent must deliver ``job_*`` with
+590 ps, ``fill_*`` with 410 ps and ``res_*`` with 455 ps of the ``clk``
+period outside the block, and ``apb_*`` with 2.0 ns of the ``pclk`` period.
+The minimum delay of every port is 0 against the same reference. The SDC of
+section 2.5 states these budgets against the reference registers, and the
+timing models state them as arcs from the clock pin.
+
+6. Resets
+=========
+
+Each reset may be driven from any source, since both of its edges pass
+through the block's own synchronizer of three flip-flops. The domain's
+clock must run during its reset, and both clocks must run during a reset of
+the compute domain, since the APB domain sees it through a synchronizer.
+The minimum lengths are listed below (Interface, Reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 24 ``clk`` cycles, and at least 4 ``pclk`` cycles (20 ns)
+   * - ``presetn``
+     - 4 ``pclk`` cycles, and at least 8 ``clk`` cycles
+
+7. Scan
 =======
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-10 ns. The 72 chains are listed in the Specification (Scan). Chain j of tile i
-is on ``scan_in``/``scan_out`` bit 4i + j, the top's compute-domain chains on
-bits 64 to 70 and its APB-domain chain on bit 71. Every flip-flop is an
-SDFHx1, which has only an inverted output, so each flip-flop of a chain
-inverts the shifted value.
+10 ns. In functional mode both are 0. Every flip-flop is an SDFHx1, which
+has only an inverted output, so each flip-flop of a chain inverts the
+shifted value. No chain is longer than 2,000 flip-flops. The 72 chains at
+the top's ports are listed below (Specification, Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Clock
+     - Chains
+   * - 0 to 63
+     - ``clk``
+     - Chain j of tile i on bit 4i + j
+   * - 64 to 70
+     - ``clk``
+     - The top's own compute-domain flip-flops
+   * - 71
+     - ``pclk``
+     - The APB domain's flip-flops
+
+In shift mode the tester has 2.0 ns of the period at ``scan_in`` and
+``scan_out``. In functional mode the chains carry no data, and the
+constraints leave the tester 50 ps at those ports.
+
+8. SRAM Paths
+=============
+
+The kit's ``fakeram7_64x256`` has a typical view only, which every corner
+uses with its cell delays derated by 10% (0.90 early and 1.10 late). Every
+path that starts or ends at an SRAM (the fill write, and the leaf read into
+the tiles' vertex group) therefore rests on that view, and its slack at
+SS and FF is an estimate. The chip must time these paths again with the
+SRAM's real views at every corner, and the SRAM must meet the hold of its
+inputs (about 50 ps) with the clock skew of section 5.2.
