@@ -78,7 +78,9 @@ The faults found in the plan are listed below.
        the congestion picture. In the signed-off layout (top_layout_20)
        74 tracks over the router's adjusted capacity remain beside the SRAM
        pin edges, and the fill bus crosses the SRAMs on M6 instead of the
-       north tile row (open)
+       north tile row. A change that routes it over the tile rows was
+       reviewed (section 5) and run as top_layout_24 to 28, and was not kept
+       (missed)
    * - 5:2 at 52% leaves a 42 um spine, below the 46.8 um SRAM, and an SRAM
        turned R90 breaks the V4 cut spacing on its 48 nm pin pitch.
      - medium
@@ -212,3 +214,48 @@ reviewed as a change to the plan. The faults found are listed below.
      - low
      - The Interface (Reset) states both.
      - ``reset_both`` (from a random start state)
+
+5. Review of the Spine Change
+=============================
+
+A change aimed at the overflow beside the SRAMs (every tile pin on an M5
+track of its own, a 58 um strip, and the fill write data repeated in the
+channels over the tile rows) was reviewed with the requirements, the
+Specification and the run record Top: Port Hold, Routed Repair and the
+Strip. The faults found are listed below. The change was not kept (run
+record Top: Spine Tracks at Their Cause), so no fix is in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With a pin on every M5 track, each 0.54 um gcell under a tile's pin
+       run carries 11 or 12 pin wires against about 9 M5 tracks after the
+       router's 0.20 adjustment, so every such gcell is over unless the wires
+       change layer at once. Vias on neighbouring tracks break the 0.034 um
+       cut spacing without a stagger of two tracks.
+     - high
+     - Proposed: pins on every second track of both M3 and M5, interleaved,
+       for a run of about 20.4 um. Not built. In the runs the pin gcells
+       did not overflow, since the router took the wires to M7 at once.
+     - top_layout_25 and 27 (no overflow under the pin runs)
+   * - The first form put 512 repeaters in each north channel, whose outputs
+       need 512 vertical tracks down a 9.9 um channel that holds about 280
+       on M5 and M7 after straps and adjustment.
+     - medium
+     - The low half is repeated over the north row and the high half over
+       the south row, 256 a channel.
+     - top_layout_24 (repeater blocks over capacity), top_layout_25
+   * - The alignment of a mirrored copy's pins to the top's M5 tracks was
+       said to fail, since the top's die width (625.482 um) is 0.042 um past
+       a multiple of the M5 pitch.
+     - low
+     - None. The condition is on the tile's die width, 69.336 um, which is
+       0.024 um past a multiple of the pitch (an odd multiple of 0.024 um),
+       with the column pitch on the 0.048 um grid. The top's width does not
+       enter it.
+     - Detailed route of tile_layout_09 and top_layout_25, clean

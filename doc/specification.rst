@@ -560,13 +560,20 @@ Each bank's logic strip is 42 um wide. A tile's vertex pins end 15.2 um from
 its corner at the channel, so every vertex pin stands over the strip, and the
 vertex wires rise from the SRAM pin edges to the tiles inside it.
 
-The layout does not yet meet two parts of this budget. The router chooses
-the fill bus's route, and it crosses the SRAMs on M6 beside their pin edges.
-The tile's constants, hit outputs and controls stand over the SRAM beside
-the strip, so their wires leave the strip through the gaps between the SRAM
-and the tile rows. Global route keeps 74 tracks over its adjusted capacity
-there, and detailed route ends clean (run record Top: Port Hold, Routed
-Repair and the Strip, section 4).
+The layout does not meet two parts of this budget, and the aim of no
+overflow at the SRAM columns is missed. The router chooses the fill bus's
+route, and it crosses the SRAMs on M6 beside their pin edges. The tile's
+constants, hit outputs and controls stand over the SRAM beside the strip, so
+their wires leave the strip through the gaps between the SRAM and the tile
+rows. Global route keeps 74 tracks over its adjusted capacity there after
+repair (run top_layout_20), and detailed route ends clean. A change that put
+every tile pin on its own M5 track over a 58 um strip and repeated the fill
+data in the channels over the tile rows left 19 tracks over before repair,
+but 188 or more after it, since the repair's buffers on the long fill nets
+and the write data turning inside the strip crowd the spine again (run
+record Top: Spine Tracks at Their Cause). It was not kept. Routing is signed
+off by the detailed route's own checks, so this aim is not a sign-off
+criterion.
 
 7. Clocks, Resets and Scan
 ==========================

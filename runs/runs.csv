@@ -48,3 +48,13 @@ make_signoff_01,2026-12-23,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,2
 top_layout_21,2026-12-23,curve_intersector,global route,-60.8,-860.1,-19.1,25,,6580,44335,uncommitted,soft blockages in the gaps over and under every SRAM; overflow from 74 to 25 but setup at global route 31 ps worse
 top_layout_22,2026-12-23,curve_intersector,detailed route (failed),-49.3,-1321.6,-15.6,96,2968,6614,44801,uncommitted,as top_layout_21 with the fill write data held to M6-M7; detailed route ended with 2968 violations and extraction refused 1072 shorts
 top_layout_23,2026-12-23,curve_intersector,GDS,-19.5,-3384.3,-12.6,25,0,6699,45901,uncommitted,as top_layout_21 to GDS; misses setup at SS and hold at FF after the routed repair; not kept
+tile_layout_09,2026-12-23,triangle_tile,views,18.9,0.0,6.4,,0,4407,31433,uncommitted,every spine pin on an M5 track of its own; run ends 23.9 um from the corner; SLVT swap from 80 ps; not kept
+top_layout_24,2026-12-23,curve_intersector,global route,-116.6,,12.1,,,6734,47587,uncommitted,strip 58 um and 512 fill repeaters in each north channel 20 um up; repeater blocks and bank 0 strip over capacity; not kept
+top_layout_25,2026-12-23,curve_intersector,GDS,5.0,0.0,7.1,223,0,6764,45216,uncommitted,fill repeaters split over both rows with 256 in each channel; first global route 26 tracks over and 223 after repair; not kept
+top_layout_26,2026-12-23,curve_intersector,global route,1.6,0.0,-3.8,207,,6354,41307,uncommitted,a fill driver per bit in the centre channel and chained repeaters held from repair; 115 tracks over before repair at the spine centre; not kept
+tile_layout_10,2026-12-23,triangle_tile,views,18.6,0.0,6.4,,0,4389,31330,uncommitted,as tile_layout_09 with scan chains stitched band by band; not kept
+top_layout_27,2026-12-23,curve_intersector,global route,9.9,0.0,-1.6,188,,6481,42926,uncommitted,as top_layout_25 with the band-by-band chains; 19 tracks over before repair and 188 after; not kept
+tile_layout_11,2026-12-23,triangle_tile,views,23.7,0.0,6.7,,0,4333,30606,uncommitted,as tile_layout_10 with each chain grouped by clock branch; not kept
+top_layout_28,2026-12-23,curve_intersector,global route,5.7,0.0,12.1,531,,6290,40934,uncommitted,as top_layout_27 with chains grouped by clock branch; 3086 hold cells against 5455; 49 tracks over before repair and 531 after; not kept
+tile_layout_12,2026-12-23,triangle_tile,views,16.5,0.0,7.6,,0,4306,30146,uncommitted,signed-off pins with chains stitched band by band and grouped by clock branch; 1414 cells fewer; not kept
+top_layout_29,2026-12-23,curve_intersector,GDS,-93.8,-7568.4,5.4,45,0,6715,46274,uncommitted,signed-off floorplan on tile_layout_12 with the same chains; scan-input hold cells 391 against 4364 but 8288 hold cells after global route on bank-node inputs; not kept

@@ -550,10 +550,62 @@ against 238 mm of routed wire in the whole tile. Ordered by clock gate and
 then by rows, as proposed in section 3, the tile's chains would cross gates
 on 64 of 3,666 hops instead of 3,065, and their hops would sum to 11.9 mm.
 
-8. Not Run
+8. The Chain Order Tried
+========================
+
+The chain order of section 3 comes from a fault in the stitch script. Its
+serpentine sorted the flops by band and then by x, so the sort by x won.
+Sorting by x first and by band last, with the flops of each clock branch
+stitched together, was tried on both levels. The hold cells are counted
+below on the databases after global route, where a hold cell counts for
+the pin at the end of its chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - tile_layout_08
+     - tile_layout_12
+     - top_layout_20
+     - top_layout_29
+   * - Cells after routing
+     - 31,560
+     - 30,146
+     - 42,123
+     - 46,274
+   * - Hold cells on scan inputs
+     - 573
+     - not counted
+     - 4,364
+     - 391
+   * - Hold cells at the tree and after global route
+     -
+     -
+     - 2,514 and 3,372
+     - 1,673 and 8,288
+   * - Setup at SS, hold at FF (flow, final)
+     - +17.7, +5.9
+     - +16.5, +7.6
+     - +2.9, +5.1
+     - -93.8, +5.4
+
+The tile took 1,414 fewer cells and met both slacks. At the top the scan
+inputs lost nine tenths of their hold cells, but the repair after global
+route then found 1,436 hold misses, down to -111 ps on the capture registers
+of the bank nodes behind the tile outputs, and added 8,288 hold cells, 4,209
+of them in front of register D pins, and setup missed by 113 ps at global
+route and by 94 ps at the end. The tiles' clock insertion in their views
+moved by under 16 ps, so that is not the cause, and the cause was not found
+in the time given to it. The order was therefore not kept, the committed
+flow stitches as before, and the fault stands as a known weakness of the
+scan stitch.
+
+9. Not Run
 ==========
 
-No fix was tried, so the expected effects above are estimates. The need
+Apart from the chain order of section 8, no fix was tried, so the expected
+effects above are estimates. The need
 without hold cells comes from estimated parasitics, on one corner (FF), while
 the flow's repairs worked at SS and FF together. The other chain orders were
 applied to the flop positions of 6_final, and the moves that a placement
