@@ -5,6 +5,8 @@
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
+include tools/recovery.mk
+include tools/handoff.mk
 
 TILE := $(FLOW_BUILD)/triangle_tile
 TOP  := $(FLOW_BUILD)/curve_intersector
@@ -72,13 +74,12 @@ ci-tile: check-tile equivalence-tile
 # ------------------------------------------------------------------------------
 # Every level is rebuilt to GDS from the committed sources, then judged whole
 # by the sign-off command, the tile first, since the top reads its verdict.
-# The project's own checks follow on the routed databases. Each step runs to
+# The Vt recovery of both levels is judged the same way, and the project's
+# own checks follow on the recovered databases. Each step runs to
 # the end, and the target fails unless every level says SIGNOFF PASS and
 # every check passes.
 SIGNOFF_JOBS := 8
 SIGNOFF_OUT  := build/signoff
-ROUTED_TILE  := $(TILE_RESULTS)/6_final
-ROUTED_TOP   := $(TOP_RESULTS)/6_final
 
 signoff-tile: layout-tile
 	signoff run signoff/triangle_tile.toml --out $(SIGNOFF_OUT)/triangle_tile -j $(SIGNOFF_JOBS) \
@@ -92,12 +93,17 @@ signoff-top: layout-top
 	tail -4 $(SIGNOFF_OUT)/curve_intersector.log
 	tail -1 $(SIGNOFF_OUT)/curve_intersector.log | grep -q "^SIGNOFF PASS"
 
-# The checks read the routed layouts of both levels.
-ROUTED_CHECKS := VT_TILE_DEF=$(ROUTED_TILE).def VT_TOP_DEF=$(ROUTED_TOP).def \
-                 SCAN_TILE_DEF=$(ROUTED_TILE).def SCAN_TILE_NETLIST=$(ROUTED_TILE).v \
-                 SCAN_TOP_DEF=$(ROUTED_TOP).def SCAN_TOP_NETLIST=$(ROUTED_TOP).v \
-                 CLOCK_SPEF_TILE=$(ROUTED_TILE).spef CLOCK_SPEF_TOP=$(ROUTED_TOP).spef \
-                 XCHECK_TILE_NETLIST=$(ROUTED_TILE).v XCHECK_TOP_NETLIST=$(ROUTED_TOP).v
+# The recovered layouts, which are the released ones, take the same checks,
+# and the Vt report also holds RVT to its floor there.
+RECOVERED_CHECKS := VT_RECOVERED=1 VT_TILE_DEF=$(TILE_RECOVERED)/6_final.def VT_TOP_DEF=$(TOP_RECOVERED)/6_final.def \
+                    SCAN_TILE_DEF=$(TILE_RECOVERED)/6_final.def SCAN_TILE_NETLIST=$(TILE_RECOVERED)/6_final.v \
+                    SCAN_TOP_DEF=$(TOP_RECOVERED)/6_final.def SCAN_TOP_NETLIST=$(TOP_RECOVERED)/6_final.v \
+                    CLOCK_DB_TILE=$(TILE_RECOVERED)/6_final.odb CLOCK_DB_TOP=$(TOP_RECOVERED)/6_final.odb \
+                    CLOCK_SPEF_TILE=$(TILE_RECOVERED)/6_final.spef CLOCK_SPEF_TOP=$(TOP_RECOVERED)/6_final.spef \
+                    XCHECK_TILE_NETLIST=$(TILE_RECOVERED)/6_final.v XCHECK_TOP_NETLIST=$(TOP_RECOVERED)/6_final.v \
+                    FLAT_TILE_OUT=$(CURDIR)/build/signoff/triangle_tile_recovered \
+                    FLAT_TOP_OUT=$(CURDIR)/build/signoff/curve_intersector_recovered \
+                    TILE_VIEWS=$(TILE_RECOVERED_VIEWS)
 
 # Utilization and the floorplan targets are judged on the placed layouts.
 # Each check also runs once on a bad input, which it must fail.
@@ -108,19 +114,21 @@ PROJECT_CHECKS := check-floorplan-tile check-floorplan-top scan-shift-tile scan-
                   vt-fault clock-report-fault flat-timing-fault
 
 # The floorplan checks read the placed DEFs, which the layout targets leave
-# unwritten.
+# unwritten. The other checks read the recovered layouts.
 project-checks: $(TILE)/placed.def $(TOP)/placed.def
 	status=0; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check $(ROUTED_CHECKS) > build/checks/$$check.make.log 2>&1; \
+	  if $(MAKE) --no-print-directory $$check $(RECOVERED_CHECKS) > build/checks/$$check.make.log 2>&1; \
 	  then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
 	done; \
 	exit $$status
 
+# The closed levels are judged first, then the recovered ones, which the
+# hand-off takes.
 signoff:
 	mkdir -p $(SIGNOFF_OUT) build/checks
 	status=0; \
-	for step in signoff-tile signoff-top project-checks; do \
+	for step in signoff-tile signoff-top signoff-tile-recovered signoff-top-recovered project-checks; do \
 	  if $(MAKE) --no-print-directory $$step > build/checks/$$step.make.log 2>&1; \
 	  then echo "PASS $$step"; else echo "FAIL $$step"; status=1; fi; \
 	  tail -3 build/checks/$$step.make.log; \

@@ -662,3 +662,111 @@ least 100 ps of setup slack move to LVT, each swap timed again on the
 extracted wires and undone below 60 ps, until SLVT is at most 24%. RVT then
 stands above its floor at both levels without a move to RVT (Project Checks,
 Status).
+
+8.1 Vt Recovery
+---------------
+
+Each level is closed at 1.1 GHz at SS and then recovered to the product's Vt
+mix as an ECO on its routed database. The closed layout is left as it is, and
+the recovered one is a variant of it with the same netlist, placement and
+wires. A move takes a data cell to a higher Vt of the same footprint (SLVT to
+RVT, SLVT to LVT, LVT to RVT). Moves are tried in order of the leakage they
+save at SS, from Liberty, and an SLVT cell is tried at RVT first and at LVT
+only when that move was undone. After recovery every level must meet the
+limits below, in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Limit
+     - Tile
+     - Top's own logic
+   * - RVT share of cells
+     - at least 35 %
+     - at least 35 %
+   * - SLVT share of cells
+     - at most 25 %
+     - at most 25 %
+   * - Setup at SS, hold at FF, func and shift
+     - met
+     - met
+
+The cells that keep their Vt are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Cells
+     - Reason
+   * - Clock buffers, inverters and gates
+     - They set the clock arrivals that the port budgets and the tile's
+       views count from.
+   * - Registers
+     - Their clock pins are 3 to 6% lighter at RVT than at SLVT, which
+       would move the arrivals of their leaf.
+   * - Tile's port cones, from each input to the first register and from the
+       last register to each output
+     - The top was closed with the tile's views, so the views must keep
+       their arcs.
+
+Each move is timed again on the extracted wires of the closed layout, in
+both modes at SS and FF, and undone when the setup slack through the moved
+cell falls under the setup band. After every 2,000 kept moves a round finds
+every endpoint under the setup or the hold band in each mode and corner. An
+endpoint that lies under a band must be no worse than at closure, and the
+moves on its path or on a net of its path are undone until none is. A round
+also undoes the moves that put a pin over a slew, capacitance or fanout
+limit.
+
+A moved cell is slower at every corner, so every path through it gains
+hold. Its inputs are about 3% lighter at each step (pin A of NAND2xp5 at SS:
+0.494 fF SLVT, 0.477 fF LVT, 0.460 fF RVT), so its driver speeds up, and a
+path that passes the driver but not the moved cell can lose hold. Where
+several loads of one net move, that loss reaches a picosecond or two. The
+rounds therefore check hold at FF in both modes, and the hold band exists
+for that reason alone.
+
+The bands come from how far the flow's timing and sign-off's differ on the
+closed layouts. The worst slacks of runs tile_layout_08, tile_signoff_05,
+top_layout_20 and top_signoff_03, and of flat timing (Project Checks,
+Status), are listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Flow
+     - Sign-off
+     - Flat
+   * - Tile setup, func, SS
+     - +17.7
+     - +23.7
+     -
+   * - Tile hold, func, FF
+     - +5.9
+     - +7.0
+     -
+   * - Top setup, func, SS
+     - +2.9
+     - +7.8
+     - +9.3
+   * - Top hold, func, FF
+     - +5.1
+     - +4.2
+     - +4.0
+
+Endpoint by endpoint (run vt_recovery), the recovery's timing read setup at
+SS at most 3.5 ps above sign-off's in the tile, and at most 3.1 ps above it
+at the top's endpoints within 30 ps of failing. The setup band of 6 ps covers that, with
+2.5 ps to spare. Hold at FF read up to 3.3 ps above sign-off's at the
+tile's endpoints within 30 ps and up to 7.3 ps above it at the top's, hold
+inside a tile is 4 to 6 ps worse when the top is timed flat, and the top's
+worst hold at sign-off is 0.9 ps under the flow's. The hold band is 6 ps,
+the largest of the tile's figures. An endpoint under it is held at its
+closed slack, and one above it may fall to it and no further. At the top an
+endpoint can therefore lose up to the side-load loss where the two timers
+disagree most, and the top's sign-off must confirm its hold after every
+recovery.
