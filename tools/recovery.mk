@@ -132,3 +132,17 @@ signoff-top-recovered: recover-top
 	  -j $(RECOVERY_SIGNOFF_JOBS) $(RECOVERY_SIGNOFF_FLAGS) > $(RECOVERY_SIGNOFF_OUT)/curve_intersector_recovered.log 2>&1 || true
 	tail -4 $(RECOVERY_SIGNOFF_OUT)/curve_intersector_recovered.log
 	tail -1 $(RECOVERY_SIGNOFF_OUT)/curve_intersector_recovered.log | grep -q "^SIGNOFF PASS"
+
+# ------------------------------------------------------------------------------
+# Pictures of the recovered levels
+# ------------------------------------------------------------------------------
+.PHONY: pictures-recovered
+
+define recovered_picture
+$(FLOW_BUILD)/$(1)/recovered.png: $(call recovered,$(1))/6_final.odb flow/common/picture.tcl
+	$$(call picture,$(1),$(call recovered,$(1))/6_final.def,recovered)
+endef
+
+$(foreach level,triangle_tile curve_intersector,$(eval $(call recovered_picture,$(level))))
+
+pictures-recovered: $(FLOW_BUILD)/triangle_tile/recovered.png $(FLOW_BUILD)/curve_intersector/recovered.png
