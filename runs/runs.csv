@@ -58,3 +58,7 @@ tile_layout_11,2026-12-23,triangle_tile,views,23.7,0.0,6.7,,0,4333,30606,uncommi
 top_layout_28,2026-12-23,curve_intersector,global route,5.7,0.0,12.1,531,,6290,40934,uncommitted,as top_layout_27 with chains grouped by clock branch; 3086 hold cells against 5455; 49 tracks over before repair and 531 after; not kept
 tile_layout_12,2026-12-23,triangle_tile,views,16.5,0.0,7.6,,0,4306,30146,uncommitted,signed-off pins with chains stitched band by band and grouped by clock branch; 1414 cells fewer; not kept
 top_layout_29,2026-12-23,curve_intersector,GDS,-93.8,-7568.4,5.4,45,0,6715,46274,uncommitted,signed-off floorplan on tile_layout_12 with the same chains; scan-input hold cells 391 against 4364 but 8288 hold cells after global route on bank-node inputs; not kept
+tile_recovery_01,2026-12-23,triangle_tile,Vt recovery,6.0,0.0,5.9,,,4415,31560,292b362,from tile_layout_08; 8291 cells to higher Vt; SLVT 13.2% RVT 60.8%; leakage SS 940.5 to 615.2 uW
+tile_signoff_07,2026-12-23,triangle_tile,signoff,10.5,0,7.0,0,0,4415,31560,292b362,recovered tile; 28 checks pass; record fails for want of a row in runs/signoff.csv; leakage at TT 0.0605 mW
+top_recovery_01,2026-12-23,curve_intersector,Vt recovery,3.8,0.0,5.1,,,6392,42123,292b362,from top_layout_20 with the recovered tile views; 7958 cells; SLVT 6.4% RVT 85.2%; leakage SS 981.5 to 429.7 uW
+top_signoff_04,2026-12-23,curve_intersector,signoff (logic timing project),4.5,0,4.2,,,6392,42123,292b362,recovered top; 15 checks pass; levels and record fail for want of signoff.csv rows; goals unmeasured in a partial run

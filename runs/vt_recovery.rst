@@ -289,7 +289,9 @@ The tile's recovered configuration, run whole, ended
 record``. The only failure is that ``runs/signoff.csv`` has no row for the
 new configuration, which a run with ``--record`` writes. ``frozen`` passed
 with 8,291 cells resized, none added, removed or moved, and no net rerouted.
-The leakage goal was added after this run and has not been judged yet.
+The leakage goal was added after this run, and the same command, run again
+on the byte-identical layout of the repeated chain (section 6), ended with
+the same verdict and passed the goal at 0.0605 mW against 0.064 mW.
 
 .. code-block:: text
 
@@ -386,7 +388,7 @@ same DEFs, views and moves byte for byte.
      - 9 s
      -
    * - Sign-off
-     - 20 min 28 s, whole
+     - 20 min 28 s, whole (28 min 20 s when repeated)
      - 22 min 53 s, logic, timing and project
 
 7. Not Checked
