@@ -26,3 +26,15 @@ triangle_tile,setup_slack_ns,0.026685
 triangle_tile,synth_cells,27669
 triangle_tile,timed_endpoints,14872
 triangle_tile,wire_length_um,238594
+triangle_tile_recovered,cell_area_um2,4415.35
+triangle_tile_recovered,core_area_um2,6966.21
+triangle_tile_recovered,die_area_um2,7151.32
+triangle_tile_recovered,excepted_endpoints,0
+triangle_tile_recovered,exceptions,2
+triangle_tile_recovered,hold_slack_ns,0.007
+triangle_tile_recovered,period_ns,0.909
+triangle_tile_recovered,power_mw,18.3623
+triangle_tile_recovered,setup_slack_ns,0.010503
+triangle_tile_recovered,synth_cells,27669
+triangle_tile_recovered,timed_endpoints,14872
+triangle_tile_recovered,wire_length_um,238461
