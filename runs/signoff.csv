@@ -14,6 +14,21 @@ curve_intersector,setup_slack_ns,0.0078
 curve_intersector,synth_cells,23314
 curve_intersector,timed_endpoints,51990
 curve_intersector,wire_length_um,1.35559e+06
+curve_intersector_recovered,bench_cycles_per_kleaf,2000
+curve_intersector_recovered,bench_latency_cycles,25
+curve_intersector_recovered,cell_area_um2,6391.62
+curve_intersector_recovered,core_area_um2,168919
+curve_intersector_recovered,die_area_um2,170738
+curve_intersector_recovered,excepted_endpoints,288
+curve_intersector_recovered,exceptions,18
+curve_intersector_recovered,hold_slack_ns,0.004171
+curve_intersector_recovered,max_delays_ns,0.909
+curve_intersector_recovered,period_ns,0.909
+curve_intersector_recovered,power_mw,362.999
+curve_intersector_recovered,setup_slack_ns,0.00454
+curve_intersector_recovered,synth_cells,23314
+curve_intersector_recovered,timed_endpoints,51990
+curve_intersector_recovered,wire_length_um,1.35559e+06
 triangle_tile,cell_area_um2,4422.96
 triangle_tile,core_area_um2,6966.21
 triangle_tile,die_area_um2,7151.32
