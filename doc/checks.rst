@@ -554,6 +554,11 @@ and top_signoff_03. Every check passed, and each fault run failed as it must.
 Run make_signoff_01 rebuilt both layouts from a clean checkout at commit
 2a68260 and gave the same figures, flat timing included.
 
+Run make_signoff_02 (commit 292b362) ran the checks on the Vt-recovered
+layouts instead. Every check and every fault run passed but flat timing,
+which missed setup at SS in functional mode by 7.6 ps, inside a tile. The
+rows below that differ on the recovered layouts are listed after the table.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
@@ -597,6 +602,13 @@ Run make_signoff_01 rebuilt both layouts from a clean checkout at commit
    * - Flat setup, hold (func)
      -
      - +9.3 ps at SS, +4.0 ps at FF
+
+On the recovered layouts the Vt report gave SLVT 13.2% and RVT 60.8% in the
+tile (leakage 615 uW at SS, 89 uW at TT) and SLVT 6.4% and RVT 85.2% in the
+top's own logic (430 uW and 58 uW). Flat timing gave -7.6 ps of setup at SS
+and +4.0 ps of hold at FF in functional mode, and passed in shift mode. The
+port register spread of the top was -15.0 / +27.0 ps, as before, since the
+recovery moves no clock cell.
 
 The clock report reads the extracted wires with the late arrivals and the
 SDC's derates at SS, so its skew is larger than the sign-off command's. The

@@ -62,3 +62,8 @@ tile_recovery_01,2026-12-23,triangle_tile,Vt recovery,6.0,0.0,5.9,,,4415,31560,2
 tile_signoff_07,2026-12-23,triangle_tile,signoff,10.5,0,7.0,0,0,4415,31560,292b362,recovered tile; 28 checks pass; record fails for want of a row in runs/signoff.csv; leakage at TT 0.0605 mW
 top_recovery_01,2026-12-23,curve_intersector,Vt recovery,3.8,0.0,5.1,,,6392,42123,292b362,from top_layout_20 with the recovered tile views; 7958 cells; SLVT 6.4% RVT 85.2%; leakage SS 981.5 to 429.7 uW
 top_signoff_04,2026-12-23,curve_intersector,signoff (logic timing project),4.5,0,4.2,,,6392,42123,292b362,recovered top; 15 checks pass; levels and record fail for want of signoff.csv rows; goals unmeasured in a partial run
+tile_signoff_08,2026-12-23,triangle_tile,signoff (release),10.5,0,7.0,0,0,4415,31560,c807f54,recovered tile with --release; SIGNOFF PASS with 29 checks
+make_signoff_02,2026-12-23,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,292b362,make signoff from a clean checkout; closed tile SIGNOFF PASS (27 checks); same layout as tile_signoff_06
+make_signoff_02,2026-12-23,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,292b362,closed top SIGNOFF PASS (29 checks); same layout as top_signoff_03
+make_signoff_02,2026-12-23,triangle_tile_recovered,signoff,10.5,0,7.0,0,0,4415,31560,292b362,recovered tile SIGNOFF PASS (27 checks) with --record; 8291 masters changed
+make_signoff_02,2026-12-23,curve_intersector_recovered,signoff,4.5,0,4.2,74,0,6392,42123,292b362,recovered top SIGNOFF PASS (29 checks) with --record; 7958 masters changed; flat timing -7.6 ps at SS fails the own checks (18 of 19 pass); 2 h 52 min in all
