@@ -103,6 +103,17 @@ slack is 24.3 ps. Among the ten worst endpoints, four more lie in tiles (down
 to -7.4 ps) and five are registers of bank 2's node behind the tile outputs,
 which miss by up to 1.0 ps.
 
+One more try followed the run. The tile was recovered again with a setup
+band of 16 ps in place of 6 (run tile_recovery_02, in a separate build),
+which kept the tile alone at +21.4 ps of setup in the sign-off command's
+timing and its leakage at 644.2 uW at SS. Flat timing of the top with those
+tiles still missed by 6.7 ps, on the same path in ``u_tile_3``, and by
+1.0 ps at bank 2's node, so that path reads about 25 ps worse flat than in
+the tile alone, and the bank node path about 10 ps worse than in the top
+alone (+4.5 ps). A band over each level's own timing cannot cover that
+without holding back most of the recovery; the recovery must be timed
+against flat figures, which was not done in this session.
+
 The global-route overflow of the top (74 tracks) is a routability aim, not
 a sign-off criterion, and no step judges it. It stays missed (run record
 Top: Spine Tracks at Their Cause).

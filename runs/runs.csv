@@ -67,3 +67,4 @@ make_signoff_02,2026-12-23,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,292b3
 make_signoff_02,2026-12-23,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,292b362,closed top SIGNOFF PASS (29 checks); same layout as top_signoff_03
 make_signoff_02,2026-12-23,triangle_tile_recovered,signoff,10.5,0,7.0,0,0,4415,31560,292b362,recovered tile SIGNOFF PASS (27 checks) with --record; 8291 masters changed
 make_signoff_02,2026-12-23,curve_intersector_recovered,signoff,4.5,0,4.2,74,0,6392,42123,292b362,recovered top SIGNOFF PASS (29 checks) with --record; 7958 masters changed; flat timing -7.6 ps at SS fails the own checks (18 of 19 pass); 2 h 52 min in all
+tile_recovery_02,2026-12-23,triangle_tile,Vt recovery,16.0,0.0,5.9,,,4415,31560,344dedf,setup band 16 ps in the tile; sign-off timing +21.4 ps alone; leakage SS 644.2 uW; flat timing of the top still -6.7 ps on u_tile_3 depth_lead; not kept
