@@ -770,3 +770,12 @@ closed slack, and one above it may fall to it and no further. At the top an
 endpoint can therefore lose up to the side-load loss where the two timers
 disagree most, and the top's sign-off must confirm its hold after every
 recovery.
+
+These bands do not cover flat timing. In run make_signoff_02 the recovered
+top, timed flat with its 16 recovered tiles, missed setup at SS by 7.6 ps on
+a path inside a tile that meets setup with the tile alone, and by 1.0 ps at
+bank 2's node, a path that the closed design met flat with 9.3 ps. Paths
+inside a tile read up to about 25 ps worse flat than alone, and a band of
+16 ps in the tile did not cure the miss (run record Run make_signoff_02).
+The recovery of both levels must therefore be checked, and where needed
+undone, against flat timing, which is open.

@@ -403,3 +403,14 @@ run twice on real faults while it was written, a new slew miss and the
 endpoint that fell with no move near it. Neither level has a row in
 ``runs/signoff.csv`` yet, so neither recovered run can say PASS until one
 run of each is made with ``--record``.
+
+8. Flat Timing
+==============
+
+This recovery was not timed flat when it was written. Flat timing of the
+recovered top with its 16 recovered tiles, in run make_signoff_02, missed
+setup at SS by 7.6 ps on ``u_tile_3/u_depth.depth_lead[1]`` and by 1.0 ps at
+bank 2's node registers, so the recovered design is not signed off. A second
+recovery of the tile with a 16 ps band (tile_recovery_02, leakage 644.2 uW
+at SS, +21.4 ps alone) left -6.7 ps on the same path. The run record Run
+make_signoff_02 gives the paths.
