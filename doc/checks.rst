@@ -505,7 +505,7 @@ each run fails with its own reason, as listed below.
 The SDC sets the port delays against the register nearest the mean clock
 arrival. At the top's sign-off the tiles are macros and stay out of that mean.
 In the flat design the 58,720 tile registers would count as well, next to the
-top's 8,841, and they are clocked earlier. On the snapshot of section 6.6 the
+top's 8,841, and they are clocked earlier. On the snapshot of section 6.7 the
 mean of ``clk`` then fell from 503.4 to 464.3 ps at SS and from 318.0 to
 297.4 ps at FF, so that every input's hold would have been judged about 20 to
 40 ps harder than at the top's sign-off. The port budgets are therefore set
@@ -513,7 +513,45 @@ in the first session, on the top with the tile's view, and the flat session
 takes the same reference registers, which belong to the top and sit on the
 same clock tree in both sessions.
 
-6.5 Not Checked
+6.5 Timer Model
+---------------
+
+Sign-off times each level in OpenROAD, whose timer takes each input of a gate
+on its own. The layout tool's timer by default times the inputs of a gate
+that carry one signal as switching together, and adds a delay for it. Inside
+a tile that penalty appears only in the flat design, where the tile's inputs
+are driven by the top, and on the chains of ``AO21x1`` cells in the depth
+stage it added 8.0 to 8.6 ps a gate. Both flat sessions therefore source
+``tools/signoff_timer.tcl`` after the parasitics, which turns the penalty
+off. A session without it fails.
+
+The two timers were compared in run flat_timer_01, on the closed layouts as
+the flow rebuilt them at commit 8f78c1e (the flow's netlists and extracted
+wires, functional mode at SS), with the results below. The standalone OpenSTA took 5 min 53 s and 10.1 GB for the
+flat design, the layout tool 15 s and 2.1 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - Layout tool, default
+     - Layout tool, sign-off model
+     - OpenSTA
+   * - Worst setup slack
+     - +1.62
+     - +7.79
+     - +7.84
+   * - Worst hold slack
+     - +12.99
+     - +12.99
+     - +13.00
+   * - ``u_tile_3/u_depth.depth_lead[1]``
+     - +73.16
+     - +94.39
+     - +94.51
+
+6.6 Not Checked
 ---------------
 
 The flat run judges slack alone. Slew, capacitance and fanout limits, pulse
@@ -521,7 +559,7 @@ width, the TT corner and crosstalk are left to the sign-off command at each
 level. The tile's own port budgets are not applied, because the flat design
 times the real paths in their place.
 
-6.6 Runs on the Snapshot
+6.7 Runs on the Snapshot
 ------------------------
 
 The check was first run on a frozen copy of an earlier layout of both levels

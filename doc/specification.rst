@@ -771,11 +771,21 @@ endpoint can therefore lose up to the side-load loss where the two timers
 disagree most, and the top's sign-off must confirm its hold after every
 recovery.
 
-These bands do not cover flat timing. In run make_signoff_02 the recovered
-top, timed flat with its 16 recovered tiles, missed setup at SS by 7.6 ps on
-a path inside a tile that meets setup with the tile alone, and by 1.0 ps at
-bank 2's node, a path that the closed design met flat with 9.3 ps. Paths
-inside a tile read up to about 25 ps worse flat than alone, and a band of
-16 ps in the tile did not cure the miss (run record Run make_signoff_02).
-The recovery of both levels must therefore be checked, and where needed
-undone, against flat timing, which is open.
+Each level plans its moves on its own timing as above. The top plans with
+the closed tile's views, which the recovered tile's views equal, because the
+tile's port cones, registers and clock cells keep their Vt. Both plans are
+then timed together on the flat design: the closed netlists and extracted
+wires of the top and its 16 tiles, with every tile move made in all 16
+copies, in both modes at SS and FF. The same bands and the same rule apply
+there. An endpoint under a band must be no worse than in the closed flat
+design, and the moves near it are undone, in the tile's case in every copy.
+The flat sessions pass their undone moves on, and they run again until a
+round undoes nothing. Each level's recovered database is its plan with the
+undone moves taken back, so it holds no move that flat timing has not seen.
+
+The flat sessions time the design as sign-off's timer does, which takes
+each input of a gate on its own (Project Checks, Timer Model). Timed with
+the layout tool's default, which adds a delay where a gate's inputs carry
+one signal, paths inside a tile read up to about 25 ps worse flat than
+alone, and that alone caused the flat misses of run make_signoff_02 (run
+record Vt Recovery Timed Flat).

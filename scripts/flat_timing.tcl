@@ -35,13 +35,13 @@ proc load_count {object} {
 # Inputs
 # ------------------------------------------------------------------------------
 foreach variable {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_LIBS FLAT_SDC
-                  FLAT_CORNER FLAT_MODE} {
+                  FLAT_CORNER FLAT_MODE FLAT_TIMER} {
     if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} { fail "$variable is not set" }
 }
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
 foreach path [concat $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_SPEF) \
-                  $::env(FLAT_TILE_SPEF) $::env(FLAT_LIBS) $::env(FLAT_SDC)] {
+                  $::env(FLAT_TILE_SPEF) $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TIMER)] {
     if {![file isfile $path] || ![file readable $path]} { fail "cannot read $path" }
 }
 
@@ -107,6 +107,12 @@ foreach line [split $text \n] {
 }
 if {$drivers < $listed} { fail "the annotation report lists $drivers of its $listed drivers" }
 puts "flat: $unloaded drivers without parasitics drive no load"
+
+# ------------------------------------------------------------------------------
+# Timer model
+# ------------------------------------------------------------------------------
+# The layout tool is set to time the design as sign-off does.
+if {[catch {source $::env(FLAT_TIMER)} message]} { fail "timer settings not read: $message" }
 
 # ------------------------------------------------------------------------------
 # Constraints
