@@ -156,6 +156,9 @@ FLAT_TILE_SPEF_SS  ?= $(FLAT_TILE_OUT)/parasitics/SS.spef
 FLAT_TILE_SPEF_FF  ?= $(FLAT_TILE_OUT)/parasitics/FF.spef
 FLAT_FAULTS        := $(CHECKS)/flat_faults
 
+# The layout tool times the flat design with sign-off's timing model.
+FLAT_TIMER         := $(CURDIR)/tools/signoff_timer.tcl
+
 # The kit's 2025 release of the FF RVT SIMPLE cells repeats the 2021 cells,
 # so it stays out.
 flat_libs          = $(filter-out %_250407.lib.gz,$(call corner_libs,$(1))) $(LIB_DIR)/$(SRAM).lib
@@ -172,12 +175,13 @@ define flat_run
 echo "flat timing: $(1) at $(2), log $(CHECKS)/$(3).log"; \
 	(env FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 	  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_TILE_VIEW=$(flat_view_$(2)) \
-	  FLAT_SDC=constraints/curve_intersector.$(1).sdc FLAT_REFERENCE_SDC=$(CHECKS)/$(3).reference.sdc $(4) \
+	  FLAT_SDC=constraints/curve_intersector.$(1).sdc FLAT_REFERENCE_SDC=$(CHECKS)/$(3).reference.sdc \
+	  FLAT_TIMER=$(FLAT_TIMER) $(4) \
 	  $(CHECK_TIMEOUT) $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_reference.tcl \
 	  > $(CHECKS)/$(3).log 2>&1 && \
 	 env FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) \
-	  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(CHECKS)/$(3).reference.sdc \
+	  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(CHECKS)/$(3).reference.sdc FLAT_TIMER=$(FLAT_TIMER) \
 	  FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_OMIT_SPEF= $(filter-out FLAT_SDC=%,$(4)) \
 	  $(CHECK_TIMEOUT) /usr/bin/time -v -o $(CHECKS)/$(3).time \
 	  $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_timing.tcl \

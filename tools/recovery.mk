@@ -17,14 +17,22 @@ TILE_RECOVERED_VIEWS := $(FLOW_BUILD)/triangle_tile/views_recovered
 
 TILE_RECOVERED_VIEW_FILES := $(addprefix $(TILE_RECOVERED_VIEWS)/triangle_tile,.lef _slow.lib _typical.lib _fast.lib .gds .v)
 
+# The top's moves are timed with the closed tile's views. The tile's port
+# cones keep their Vt, so its recovered views have the same arcs.
 RECOVER_SLOW_triangle_tile     = $(SLOW_LIBS)
 RECOVER_FAST_triangle_tile     = $(FAST_LIBS)
-RECOVER_SLOW_curve_intersector = $(SLOW_LIBS) $(TILE_RECOVERED_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib
-RECOVER_FAST_curve_intersector = $(FAST_LIBS) $(TILE_RECOVERED_VIEWS)/triangle_tile_fast.lib $(LIB_DIR)/$(SRAM).lib
+RECOVER_SLOW_curve_intersector = $(SLOW_LIBS) $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib
+RECOVER_FAST_curve_intersector = $(FAST_LIBS) $(TILE_VIEWS)/triangle_tile_fast.lib $(LIB_DIR)/$(SRAM).lib
+RECOVER_INPUTS_curve_intersector = $(TILE_VIEW_FILES)
 
 # The recovered top is finished and streamed with the recovered tile.
 RECOVER_FLOW_curve_intersector = TILE_VIEWS=$(TILE_RECOVERED_VIEWS)
-RECOVER_INPUTS_curve_intersector = $(TILE_RECOVERED_VIEW_FILES)
+RECOVER_FINISH_curve_intersector = $(TILE_RECOVERED_VIEW_FILES)
+
+# Flat timing of both levels' moves
+RECOVERY_FLAT        := $(FLOW_BUILD)/recovery_flat
+RECOVERY_FLAT_ROUNDS := 3
+RECOVERY_FLAT_SCENES := func_SS shift_SS func_FF shift_FF
 
 # ------------------------------------------------------------------------------
 # Recovery
@@ -44,9 +52,12 @@ define recovered_stage
 	grep -E "Elapsed|Maximum resident" $(call recovered_logs,$(1))/time_$(3).log
 endef
 
+# Each level's moves are planned on its own timing first. Flat timing then
+# takes back the moves that the whole design cannot afford, and the rest
+# make the recovered database.
 # $(1) level
 define recovery
-$(call recovered,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/common/recover_vt.tcl flow/common/recovery.mk \
+$(call recovered,$(1))/plan.odb: $(call results,$(1))/6_final.odb flow/common/recover_vt.tcl flow/common/recovery.mk \
     scripts/leakage_table.py scripts/physical.py constraints/$(1).func.sdc constraints/$(1).shift.sdc $(RECOVER_INPUTS_$(1))
 	rm -rf $(addsuffix /asap7/$(1)/recovered,$(addprefix $(FLOW_BUILD)/$(1)/,results logs reports objects))
 	mkdir -p $(call recovered,$(1)) $(call recovered_logs,$(1))
@@ -65,7 +76,15 @@ $(call recovered,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/commo
 	grep -E "^recovery:" $(call recovered_logs,$(1))/recover.log
 	grep -E "Elapsed|Maximum resident" $(call recovered_logs,$(1))/time_recover.log
 
-$(call recovered,$(1))/6_final.odb: $(call recovered,$(1))/6_1_fill.odb
+$(call recovered,$(1))/6_1_fill.odb: $(call recovered,$(1))/plan.odb $(RECOVERY_FLAT)/undo.tsv flow/common/recover_undo.tcl
+	cd $(call recovered,$(1)) && DESIGN=$(1) RECOVER_PLAN=$(call recovered,$(1))/plan.odb \
+	  RECOVER_MOVES=$(call recovered,$(1))/moves.tsv RECOVER_UNDO=$(RECOVERY_FLAT)/undo.tsv \
+	  RECOVER_KEPT=$(call recovered,$(1))/kept.tsv RECOVER_RESULT=$$@ \
+	  $(LAYOUT) -exit -no_splash -threads $(THREADS) $(CURDIR)/flow/common/recover_undo.tcl \
+	  > $(call recovered_logs,$(1))/undo.log 2>&1 || (tail -30 $(call recovered_logs,$(1))/undo.log; false)
+	grep -E "^recovery:" $(call recovered_logs,$(1))/undo.log
+
+$(call recovered,$(1))/6_final.odb: $(call recovered,$(1))/6_1_fill.odb $(RECOVER_FINISH_$(1))
 	$$(call recovered_stage,$(1),do-6_final.sdc do-6_report,final)
 	grep -E "^figure" $(call recovered_logs,$(1))/6_report.log
 
@@ -73,6 +92,61 @@ $(call recovered,$(1))/6_final.gds: $(call recovered,$(1))/6_final.odb
 	$$(call recovered_stage,$(1),do-gds,gds)
 	ls -l $$@
 endef
+
+# ------------------------------------------------------------------------------
+# Flat timing of the moves
+# ------------------------------------------------------------------------------
+# Both plans are timed together on the closed netlists and extracted wires of
+# the top and its 16 tiles, one session a mode and corner, four side by side.
+# Each session undoes the moves near any endpoint that falls under a band and
+# below its closed slack. A round passes its undone moves to the next, and
+# the rounds end when one undoes nothing.
+# $(1) scene, $(2) round
+flat_mode   = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+define recovery_flat_scene
+(env FLAT_TOP_NETLIST=$(call results,curve_intersector)/6_final.v \
+	  FLAT_TOP_SPEF=$(call results,curve_intersector)/6_final.spef \
+	  FLAT_LIBS="$(call flat_libs,$(flat_corner))" FLAT_TILE_VIEW=$(flat_view_$(flat_corner)) \
+	  FLAT_SDC=$(CURDIR)/constraints/curve_intersector.$(flat_mode).sdc \
+	  FLAT_REFERENCE_SDC=$(RECOVERY_FLAT)/$(1).reference.sdc FLAT_TIMER=$(FLAT_TIMER) \
+	  $(LAYOUT) -exit -no_splash -threads 3 $(CURDIR)/scripts/flat_reference.tcl \
+	  > $(RECOVERY_FLAT)/$(1).reference.log 2>&1 && \
+	 env RECOVER_SCENE=$(1) RECOVER_LIBS="$(call flat_libs,$(flat_corner))" \
+	  RECOVER_TOP_NETLIST=$(call results,curve_intersector)/6_final.v \
+	  RECOVER_TILE_NETLIST=$(call results,triangle_tile)/6_final.v \
+	  RECOVER_TOP_SPEF=$(call results,curve_intersector)/6_final.spef \
+	  RECOVER_TILE_SPEF=$(call results,triangle_tile)/6_final.spef \
+	  RECOVER_SDC=$(RECOVERY_FLAT)/$(1).reference.sdc \
+	  RECOVER_TILE_MOVES=$(TILE_RECOVERED)/moves.tsv RECOVER_TOP_MOVES=$(TOP_RECOVERED)/moves.tsv \
+	  RECOVER_UNDO_IN="$$(ls $(RECOVERY_FLAT)/undo_*.tsv 2>/dev/null)" \
+	  RECOVER_UNDO_OUT=$(RECOVERY_FLAT)/round_$${round}_$(1).tsv \
+	  RECOVER_SETUP_GUARD_PS=$(RECOVER_SETUP_GUARD_PS) RECOVER_HOLD_GUARD_PS=$(RECOVER_HOLD_GUARD_PS) \
+	  RECOVER_TIMER=$(FLAT_TIMER) $(LAYOUT) -exit -no_splash -threads 3 $(CURDIR)/flow/common/recover_flat.tcl \
+	  > $(RECOVERY_FLAT)/round_$${round}_$(1).log 2>&1) & pids="$$pids $$!";
+endef
+
+$(RECOVERY_FLAT)/undo.tsv: $(TILE_RECOVERED)/plan.odb $(TOP_RECOVERED)/plan.odb $(TILE_VIEW_FILES) \
+    flow/common/recover_flat.tcl scripts/flat_reference.tcl flow/common/recovery.mk $(FLAT_TIMER)
+	rm -rf $(RECOVERY_FLAT)
+	mkdir -p $(RECOVERY_FLAT)
+	for round in $$(seq 1 $(RECOVERY_FLAT_ROUNDS)); do \
+	  pids=""; \
+	  $(foreach scene,$(RECOVERY_FLAT_SCENES),$(call recovery_flat_scene,$(scene))) \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for scene in $(RECOVERY_FLAT_SCENES); do \
+	    grep -h -E "^recovery flat:" $(RECOVERY_FLAT)/round_$${round}_$${scene}.log; \
+	    test -f $(RECOVERY_FLAT)/round_$${round}_$${scene}.tsv \
+	      || { echo "flat recovery of $$scene failed in round $$round"; tail -20 $(RECOVERY_FLAT)/round_$${round}_$${scene}.log; }; \
+	  done; \
+	  test $$status -eq 0 || exit 1; \
+	  cat $(RECOVERY_FLAT)/round_$${round}_*.tsv | sort -u > $(RECOVERY_FLAT)/undo_$${round}.tsv; \
+	  if ! test -s $(RECOVERY_FLAT)/undo_$${round}.tsv; then \
+	    cat $(RECOVERY_FLAT)/undo_*.tsv > $@; echo "flat recovery: $$(wc -l < $@) moves undone in $$round rounds"; exit 0; \
+	  fi; \
+	done; \
+	echo "flat recovery still undoes moves after $(RECOVERY_FLAT_ROUNDS) rounds"; exit 1
 
 $(eval $(call recovery,triangle_tile))
 $(eval $(call recovery,curve_intersector))
