@@ -772,8 +772,10 @@ disagree most, and the top's sign-off must confirm its hold after every
 recovery.
 
 Each level plans its moves on its own timing as above. The top plans with
-the closed tile's views, which the recovered tile's views equal, because the
-tile's port cones, registers and clock cells keep their Vt. Both plans are
+the closed tile's views. The tile's port cones, registers and clock cells
+keep their Vt, so the recovered views differ from them only in the minimum
+period and by at most 0.4 ps in any arc (tile_recovery_03), which the flat
+timing below reads in full. Both plans are
 then timed together on the flat design: the closed netlists and extracted
 wires of the top and its 16 tiles, with every tile move made in all 16
 copies, in both modes at SS and FF. The same bands and the same rule apply
