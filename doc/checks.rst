@@ -518,10 +518,9 @@ same clock tree in both sessions.
 
 Sign-off times each level in OpenROAD, whose timer takes each input of a gate
 on its own. The layout tool's timer by default times the inputs of a gate
-that carry one signal as switching together, and adds a delay for it. Inside
-a tile that penalty appears only in the flat design, where the tile's inputs
-are driven by the top, and on the chains of ``AO21x1`` cells in the depth
-stage it added 8.0 to 8.6 ps a gate. Both flat sessions therefore source
+that carry one signal as switching together, and adds a delay for it. On the
+chains of ``AO21x1`` cells in the tile's depth stage it added 8.0 to 8.6 ps a
+gate in the flat design, and nothing on the same cells with the tile alone. Both flat sessions therefore source
 ``tools/signoff_timer.tcl`` after the parasitics, which turns the penalty
 off. A session without it fails.
 

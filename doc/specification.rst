@@ -789,5 +789,6 @@ The flat sessions time the design as sign-off's timer does, which takes
 each input of a gate on its own (Project Checks, Timer Model). Timed with
 the layout tool's default, which adds a delay where a gate's inputs carry
 one signal, paths inside a tile read up to about 25 ps worse flat than
-alone, and that alone caused the flat misses of run make_signoff_02 (run
-record Vt Recovery Timed Flat).
+alone. That default accounts for both flat misses of run make_signoff_02,
+because the same recovered layouts pass flat timing with sign-off's model
+(run record Vt Recovery Timed Flat).

@@ -68,3 +68,7 @@ make_signoff_02,2026-12-23,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,2
 make_signoff_02,2026-12-23,triangle_tile_recovered,signoff,10.5,0,7.0,0,0,4415,31560,292b362,recovered tile SIGNOFF PASS (27 checks) with --record; 8291 masters changed
 make_signoff_02,2026-12-23,curve_intersector_recovered,signoff,4.5,0,4.2,74,0,6392,42123,292b362,recovered top SIGNOFF PASS (29 checks) with --record; 7958 masters changed; flat timing -7.6 ps at SS fails the own checks (18 of 19 pass); 2 h 52 min in all
 tile_recovery_02,2026-12-23,triangle_tile,Vt recovery,16.0,0.0,5.9,,,4415,31560,344dedf,setup band 16 ps in the tile; sign-off timing +21.4 ps alone; leakage SS 644.2 uW; flat timing of the top still -6.7 ps on u_tile_3 depth_lead; not kept
+flat_timer_01,2026-12-23,curve_intersector,flat timing,7.8,0.0,13.0,,,,,8f78c1e,closed layouts of the rebuilt flow; func SS; layout tool default +1.62 ps (tile path +73.16); joint inputs off +7.79 (+94.39); OpenSTA +7.84 (+94.51) in 5 min 53 s and 10.1 GB
+tile_recovery_03,2026-12-23,triangle_tile,Vt recovery,6.0,0.0,5.9,,,4415,31560,f9a71fe,plan as tile_recovery_01 (8291 cells; leakage SS 940.5 to 615.2 uW); flat stage undid no move
+top_recovery_03,2026-12-23,curve_intersector,Vt recovery,3.8,0.0,5.1,,,6392,42123,f9a71fe,planned with the closed tile's views; 7958 cells; leakage SS 981.5 to 429.7 uW; flat stage undid no move; flat on the flow's wires +6.1 ps setup SS and +5.6 ps hold FF
+recovery_flat_probe_01,2026-12-23,curve_intersector,flat recovery,7.8,0.0,13.0,,,,,f9a71fe,one flat session func SS with a 10 ps setup band; 3117 tile and 1280 top moves undone in 13 passes; not kept

@@ -410,7 +410,6 @@ run of each is made with ``--record``.
 This recovery was not timed flat when it was written. Flat timing of the
 recovered top with its 16 recovered tiles, in run make_signoff_02, missed
 setup at SS by 7.6 ps on ``u_tile_3/u_depth.depth_lead[1]`` and by 1.0 ps at
-bank 2's node registers, so the recovered design is not signed off. A second
-recovery of the tile with a 16 ps band (tile_recovery_02, leakage 644.2 uW
-at SS, +21.4 ps alone) left -6.7 ps on the same path. The run record Run
-make_signoff_02 gives the paths.
+bank 2's node. The cause was the flat check's timer model, not the
+recovery, and the recovery now also times its moves flat (run record Vt
+Recovery Timed Flat).
