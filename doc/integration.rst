@@ -110,9 +110,10 @@ its own.
      - ``build/signoff/curve_intersector``
      - ``build/signoff/curve_intersector_recovered``
 
-The figures in these notes come from the closed design, and each names its
-run. Figures marked "renew" must be read again from the recovered design
-once it is released.
+The released design is the recovered one. The figures in these notes come
+from its views as ``make handoff HANDOFF_VARIANT=recovered`` built and read
+them in the tree of run make_signoff_03 (commit 1e7adbc), unless another run
+is named.
 
 2. Views
 ========
@@ -160,8 +161,8 @@ clock-to-output arc, all to the group's clock and within one period. The
 APB inputs that the block never reads (Interface, Registers) may have none.
 The slack that the model gives at the port budgets of section 5.3, at the
 tables' first point and a 5 fF load, must not fall below -10 ps. The
-worst slack of each group from the models of top_layout_20 is listed below
-(renew). The hold columns take the worse of the inputs' hold and the
+worst slack of each group from the recovered top's models is listed
+below. The hold columns take the worse of the inputs' hold and the
 outputs' earliest change.
 
 .. list-table::
@@ -178,28 +179,28 @@ outputs' earliest change.
      - Output, FF (ps)
    * - Job
      - ``clk``
-     - 56.3
-     - 56.6
-     - 89.5
-     - 177.0
+     - 54.9
+     - 59.9
+     - 70.6
+     - 171.0
      - 19.5
-     - 164.2
+     - 157.7
    * - Fill
      - ``clk``
-     - 124.0
+     - 88.8
      - 33.1
-     - 133.9
-     - 267.2
+     - 113.5
+     - 254.8
      - 15.5
-     - 293.5
+     - 289.4
    * - Result
      - ``clk``
-     - 81.2
-     - 80.7
-     - 101.7
-     - 225.2
-     - 40.4
-     - 255.9
+     - 57.0
+     - 113.8
+     - 80.6
+     - 219.2
+     - 52.0
+     - 241.5
    * - APB
      - ``pclk``
      - 1974.9
@@ -227,7 +228,7 @@ and the constraints in section 2.5 resolve to the same reference registers
 on them. The kit has a single set of extraction rules, so the SS and FF
 files are the same. A plain OpenSTA session reads each netlist with its
 SPEF without a warning. The drivers that the top's SPEF leaves out (456 in
-top_layout_20, renew) drive no load.
+the recovered top) drive no load.
 
 2.5 Constraints
 ---------------
@@ -245,10 +246,15 @@ mode holds them at 1.
 
 Each written file is then read by OpenSTA with the final netlist, the SPEF
 and the corner's libraries, and any warning fails the build. The worst
-slack of that session equals sign-off's in every level, mode and corner of
-the closed design, and the reference registers equal those that sign-off
-chose. The layout tool's session picked other reference registers on the
-same layout, so OpenROAD resolves the constraints.
+slack of that session was compared with sign-off's on the recovered
+design. Every hold slack and the top's every setup slack are equal to
+0.1 ps. The tile's setup slack is equal at SS in functional mode, where it
+binds, and reads 69 ps less than sign-off's at FF (187.2 against 256.1 ps)
+and 32 ps less in shift mode, where sign-off's worst paths start at the
+reset and scan inputs. The cause of that difference was not traced. The
+reference registers equal those that sign-off chose. The layout tool's
+session picked other reference registers on the same layout, so OpenROAD
+resolves the constraints.
 
 The kit's clock gates (``ICGx*``) condition the falling arc from ``CLK`` to
 ``GCLK`` on their enables. With ``test_mode`` held at 1, OpenSTA then passes
@@ -258,7 +264,8 @@ libraries with that condition removed from the ten gate cells of each
 library, as sign-off does. The chip must do the same to time the shift
 mode.
 
-The reference registers of the closed design are listed below (renew).
+The reference registers of the recovered design, the same as those of the
+closed one, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -331,16 +338,17 @@ timing, and the chip makes no connection to a tile.
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V at TT (0.63 V
 at SS and 0.77 V at FF). Both are pins on M9, 58 straps a rail, 1.6 um wide
 and 10.8 um apart, which run north and south over the core's height. M8
-lies beneath them. The block draws 370 mW at TT on the bench's workload
-(top_signoff_03), about 0.53 A, of which the tiles and SRAMs take 355 mW.
+lies beneath them. The recovered block draws 363 mW at TT on the bench's
+workload (make_signoff_03), about 0.52 A. The closed block drew 370 mW, of
+which the tiles and SRAMs took 355 mW (top_signoff_03).
 
 The static IR-drop budget of 3% per rail is shared as 2.0% in the top and
 1.0% in the tile (Specification, Power and Vt), so at those limits no part
 of it is left to the chip. Both levels were measured with the supply held
 at every point of every M9 strap, so the drop of the chip's grid down to the
 straps, and along them between the chip's feed points, is the chip's own
-and comes on top of the block's. The measured drops of the closed design,
-and the part of the 3% that they leave, are listed below (renew).
+and comes on top of the block's. The measured drops of the recovered design
+(make_signoff_03), and the part of the 3% that they leave, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -351,21 +359,21 @@ and the part of the 3% that they leave, are listed below (renew).
      - VSS
      - Run
    * - Top, limit 2.0%
-     - 1.67%
-     - 1.94%
-     - top_signoff_03
-   * - Tile, limit 1.0%, worst rail
+     - 1.66%
+     - 1.92%
+     - curve_intersector_recovered
+   * - Tile, limit 1.0%
      - 0.20%
-     - 0.20%
-     - tile_signoff_06
+     - 0.16%
+     - triangle_tile_recovered
    * - Left of the 3% budget
-     - 1.13% (7.9 mV)
-     - 0.86% (6.0 mV)
+     - 1.15% (8.0 mV)
+     - 0.92% (6.4 mV)
      - 
 
-The chip may take the measured margin only on the measured design, so a
-chip budget that counts on it must be checked again on the recovered
-layouts.
+The chip may take the measured margin only on the measured design. A chip
+budget that counts on it must be checked again after any change to either
+level.
 
 5. Clocks
 =========
@@ -381,11 +389,12 @@ tree. ``pclk`` reaches only the APB logic.
 5.2 Insertion Delay
 -------------------
 
-The insertion delays of the routed top (top_layout_20) are listed below
-(renew). They count from the clock pin with an ideal edge, as the timing
+The insertion delays of the recovered top are listed below. Recovery
+changes no clock cell, so they equal those of the closed top. They count from the clock pin with an ideal edge, as the timing
 models do, and were read by ``make handoff``. A tile's registers lie the
 tile's own insertion behind its clock pin, read from the tile's SS and FF
-views (tile_layout_08).
+views (tile_layout_08). Recovery changes none of the tile's clock cells or
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +422,8 @@ views (tile_layout_08).
 Sign-off counts the port budgets from the clock port driven by a BUFx4 cell,
 and from there the mean arrival at the top's registers is 499.8 ps at SS,
 380.3 ps at TT and 314.8 ps at FF for ``clk``, and 120.1, 86.7 and 69.1 ps
-for ``pclk`` (top_signoff_03, renew). The SRAM clock pins lead the top's
+for ``pclk``. The SS and FF figures were read again from the recovered top,
+and those at TT come from top_signoff_03. The SRAM clock pins lead the top's
 registers on purpose (Specification, Clocks).
 
 5.3 Port Budgets

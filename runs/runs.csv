@@ -72,3 +72,8 @@ flat_timer_01,2026-12-23,curve_intersector,flat timing,7.8,0.0,13.0,,,,,8f78c1e,
 tile_recovery_03,2026-12-23,triangle_tile,Vt recovery,6.0,0.0,5.9,,,4415,31560,f9a71fe,plan as tile_recovery_01 (8291 cells; leakage SS 940.5 to 615.2 uW); flat stage undid no move
 top_recovery_03,2026-12-23,curve_intersector,Vt recovery,3.8,0.0,5.1,,,6392,42123,f9a71fe,planned with the closed tile's views; 7958 cells; leakage SS 981.5 to 429.7 uW; flat stage undid no move; flat on the flow's wires +6.1 ps setup SS and +5.6 ps hold FF
 recovery_flat_probe_01,2026-12-23,curve_intersector,flat recovery,7.8,0.0,13.0,,,,,f9a71fe,one flat session func SS with a 10 ps setup band; 3117 tile and 1280 top moves undone in 13 passes; not kept
+make_signoff_03,2026-12-24,triangle_tile,signoff,23.7,0,7.0,0,0,4415,31560,1e7adbc,make signoff from a clean checkout beside the locked limits; closed tile SIGNOFF PASS (28 checks)
+make_signoff_03,2026-12-24,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,1e7adbc,closed top SIGNOFF PASS (30 checks)
+make_signoff_03,2026-12-24,triangle_tile_recovered,signoff (release),10.5,0,7.0,0,0,4415,31560,1e7adbc,recovered tile SIGNOFF PASS with --release (29 checks); flat stage undid no move
+make_signoff_03,2026-12-24,curve_intersector_recovered,signoff (release),4.5,0,4.2,74,0,6392,42123,1e7adbc,recovered top SIGNOFF PASS with --release (31 checks); 19 of 19 own checks pass; flat +4.3 ps setup SS and +4.1 ps hold FF; 2 h 16 min in all
+ci_01,2026-12-23,both,CI,,,,,,,,4021c37,scripts/ci.sh in a fresh clone with an empty HOME: 9 of 9 steps pass in 1076 s
