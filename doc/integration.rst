@@ -246,12 +246,10 @@ mode holds them at 1.
 
 Each written file is then read by OpenSTA with the final netlist, the SPEF
 and the corner's libraries, and any warning fails the build. The worst
-slack of that session was compared with sign-off's on the recovered
-design. Every hold slack and the top's every setup slack are equal to
-0.1 ps. The tile's setup slack is equal at SS in functional mode, where it
-binds, and reads 69 ps less than sign-off's at FF (187.2 against 256.1 ps)
-and 32 ps less in shift mode, where sign-off's worst paths start at the
-reset and scan inputs. The cause of that difference was not traced. The
+slack of that session equals the worst slack of sign-off's timing reports
+in every level, mode and corner of the recovered design. Where the worst
+path ends at an output port, as in the tile at FF and in shift mode,
+sign-off lists it as an output setup item apart from the register paths.The
 reference registers equal those that sign-off chose. The layout tool's
 session picked other reference registers on the same layout, so OpenROAD
 resolves the constraints.
