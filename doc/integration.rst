@@ -249,8 +249,8 @@ and the corner's libraries, and any warning fails the build. The worst
 slack of that session equals the worst slack of sign-off's timing reports
 in every level, mode and corner of the recovered design. Where the worst
 path ends at an output port, as in the tile at FF and in shift mode,
-sign-off lists it as an output setup item apart from the register paths.The
-reference registers equal those that sign-off chose. The layout tool's
+sign-off lists it as an output setup item apart from the register paths.
+The reference registers equal those that sign-off chose. The layout tool's
 session picked other reference registers on the same layout, so OpenROAD
 resolves the constraints.
 
