@@ -593,8 +593,12 @@ Run make_signoff_01 rebuilt both layouts from a clean checkout at commit
 
 Run make_signoff_02 (commit 292b362) ran the checks on the Vt-recovered
 layouts instead. Every check and every fault run passed but flat timing,
-which missed setup at SS in functional mode by 7.6 ps, inside a tile. The
-rows below that differ on the recovered layouts are listed after the table.
+which missed setup at SS in functional mode by 7.6 ps, inside a tile, with
+the layout tool's default timer model (section 6.5). Run make_signoff_03
+(commit 1e7adbc) ran them on the same recovered layouts with sign-off's
+timer model, and every check and every fault run passed. The rows below
+that differ on the recovered layouts are listed after the table. Flat
+timing of the closed layouts in the table was read with the default model.
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +647,9 @@ rows below that differ on the recovered layouts are listed after the table.
 On the recovered layouts the Vt report gave SLVT 13.2% and RVT 60.8% in the
 tile (leakage 615 uW at SS, 89 uW at TT) and SLVT 6.4% and RVT 85.2% in the
 top's own logic (430 uW and 58 uW). Flat timing gave -7.6 ps of setup at SS
-and +4.0 ps of hold at FF in functional mode, and passed in shift mode. The
+and +4.0 ps of hold at FF in functional mode in make_signoff_02, and
++4.3 ps and +4.1 ps with sign-off's timer model in make_signoff_03, and
+passed in shift mode in both. The
 port register spread of the top was -15.0 / +27.0 ps, as before, since the
 recovery moves no clock cell.
 
