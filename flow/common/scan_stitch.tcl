@@ -28,24 +28,47 @@ proc centre {inst} {
          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Rows of flops in bands 5 um high, alternating in direction.
+# Rows of flops in bands 5 um high, alternating in direction. The sort by
+# band comes last, since a stable sort keeps the x order within a band.
 proc serpentine {flops upward {band 5.0}} {
     set keyed [lmap flop $flops {
         lassign [centre $flop] x y
         set row [expr {int($y / $band)}]
         list [expr {$upward ? $row : -$row}] [expr {$row % 2 ? -$x : $x}] $flop
     }]
-    lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
+    lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# A chain runs up the west half of its slice and back down the east half, so
-# it starts and ends near the edge that holds the scan pins.
-proc order_slice {flops} {
-    set by_x [lmap flop $flops { list [lindex [centre $flop] 0] $flop }]
-    set by_x [lmap entry [lsort -real -index 0 $by_x] { lindex $entry 1 }]
-    set half [expr {[llength $by_x] / 2}]
-    concat [serpentine [lrange $by_x 0 [expr {$half - 1}]] 1] \
-           [serpentine [lrange $by_x $half end] 0]
+# Before the tree, the driver of a flop's clock net is its clock gate, or the
+# clock port for a flop without one.
+proc branch {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [[$iterm getInst] getName] }
+    }
+    return [$net getName]
+}
+
+# Flops of one clock branch stay together, so a hop crosses from one branch
+# to another only between branches. Hold on such a hop sees the derates on
+# the whole uncommon clock path. Branches follow each other west to east by
+# their centre, and each runs as a serpentine, upward and downward in turn.
+proc order_domain {flops} {
+    set groups [dict create]
+    foreach flop $flops { dict lappend groups [branch $flop] $flop }
+    set keyed {}
+    dict for {name members} $groups {
+        set sum 0.0
+        foreach flop $members { set sum [expr {$sum + [lindex [centre $flop] 0]}] }
+        lappend keyed [list [expr {$sum / [llength $members]}] $name]
+    }
+    set order {}
+    set upward 1
+    foreach entry [lsort -real -index 0 [lsort -index 1 $keyed]] {
+        lappend order {*}[serpentine [dict get $groups [lindex $entry 1]] $upward]
+        set upward [expr {!$upward}]
+    }
+    return $order
 }
 
 # A synchronizer's first stage samples another clock or a raw reset, so it
@@ -110,13 +133,13 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
         set inst [$block findInst [get_full_name $cell]]
         if {[string match SDFH* [[$inst getMaster] getName]]} { lappend domain $inst }
     }
-    set by_x [lmap flop $domain { list [lindex [centre $flop] 0] $flop }]
-    set by_x [lmap entry [lsort -real -index 0 $by_x] { lindex $entry 1 }]
+    set ordered [order_domain $domain]
+    puts "Scan branches of $clock: [llength [lsort -unique [lmap flop $domain { branch $flop }]]]"
 
     set start 0
     for {set index 0} {$index < $count} {incr index} {
-        set size  [expr {([llength $by_x] * ($index + 1)) / $count - $start}]
-        set chain [order_slice [lrange $by_x $start [expr {$start + $size - 1}]]]
+        set size  [expr {([llength $ordered] * ($index + 1)) / $count - $start}]
+        set chain [lrange $ordered $start [expr {$start + $size - 1}]]
         incr start $size
         if {$size > $max_length} { error "Scan chain [expr {$first + $index}] holds $size flops, over $max_length" }
 
