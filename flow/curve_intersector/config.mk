@@ -30,6 +30,10 @@ export ADDITIONAL_LIBS      = $(TILE_VIEWS)/triangle_tile_slow.lib $(SRAM_VIEW)
 export ADDITIONAL_GDS       = $(TILE_VIEWS)/triangle_tile.gds
 export TILE_CELL_AREA       = $(shell cat $(TILE_VIEWS)/cell_area.txt)
 
+# The outline was fixed at release 1.0 from that release's routed tile, whose
+# standard cells took 4,415.3 um2.
+export OUTLINE_TILE_AREA    = 4415.3
+
 # Repair works at the slow and the fast corner.
 export CORNERS              = slow fast
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/triangle_tile_slow.lib $(SRAM_VIEW)

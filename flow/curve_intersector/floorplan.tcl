@@ -17,7 +17,9 @@ set margin_y       1.080
 # ------------------------------------------------------------------------------
 # Utilisation counts the standard cells of every level (the tiles' from their
 # own layout, scan flops included) and the SRAMs, over the top's core. Each
-# DFFHQN of the top counts at the area of its SDFH twin.
+# DFFHQN of the top counts at the area of its SDFH twin. The tiles count at
+# the cell area that fixed the outline, so that later savings in the tile's
+# layout leave the outline as it is.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 proc size {master} {
@@ -47,7 +49,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set tile_cells [expr {$tiles * $::env(TILE_CELL_AREA)}]
+set tile_cells [expr {$tiles * $::env(OUTLINE_TILE_AREA)}]
 set sram_area  [expr {$srams * $sram_width * $sram_height}]
 set content    [expr {$cell_area + $tile_cells + $sram_area}]
 
@@ -88,7 +90,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
                           [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
 puts [format "Top content: %.0f um2 own cells, %d tiles of %.0f um2 cells, %d SRAMs of %.0f um2" \
-          $cell_area $tiles $::env(TILE_CELL_AREA) $srams [expr {$sram_width * $sram_height}]]
+          $cell_area $tiles $::env(OUTLINE_TILE_AREA) $srams [expr {$sram_width * $sram_height}]]
 puts [format "Top outline: core %.3f x %.3f um (%.2f:1), spine %.2f um, channels %.3f um, utilisation %.1f%%" \
           $core_width $core_height [expr {$core_width / $core_height}] $spine $channel \
           [expr {100.0 * $content / ($core_width * $core_height)}]]
