@@ -78,8 +78,11 @@ VT_TILE_DEF     ?= $(TILE_DEF)
 VT_TOP_DEF      ?= $(TOP_DEF)
 VT_OPTIONS       = $(if $(VT_RECOVERED),--recovered)
 
+# A fault run gives its own log name, so that it leaves the real report.
+VT_TILE_LOG     ?= vt_tile
+
 vt-tile:
-	$(call checked,vt_tile,$(PYTHON) scripts/vt_report.py --partition tile \
+	$(call checked,$(VT_TILE_LOG),$(PYTHON) scripts/vt_report.py --partition tile \
 	  --def $(VT_TILE_DEF) --lef $(CHECK_CELL_LEFS) \
 	  --slow-liberty $(CHECK_SLOW_LIBS) --typical-liberty $(CHECK_TYPICAL_LIBS) $(VT_OPTIONS))
 
@@ -92,8 +95,8 @@ vt-top:
 vt-fault:
 	mkdir -p $(CHECKS)/vt_fault
 	sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(VT_TILE_DEF) > $(CHECKS)/vt_fault/all_slvt.def
-	! $(MAKE) --no-print-directory vt-tile VT_TILE_DEF=$(CHECKS)/vt_fault/all_slvt.def
-	grep -E "^violation: slvt: 100.0 % of cells" $(CHECKS)/vt_tile.log
+	! $(MAKE) --no-print-directory vt-tile VT_TILE_DEF=$(CHECKS)/vt_fault/all_slvt.def VT_TILE_LOG=vt_fault/vt_tile
+	grep -E "^violation: slvt: 100.0 % of cells" $(CHECKS)/vt_fault/vt_tile.log
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -113,16 +116,19 @@ CLOCK_SPEF_TOP  ?=
 # Clocks)
 CLOCK_PORT_LIMIT_TOP ?= 45
 
+# A fault run gives its own log suffix, so that it leaves the real reports.
+CLOCK_LOG_SUFFIX ?=
+
 # $(1) level, $(2) database, $(3) extra libraries, $(4) port patterns, $(5) limit,
 # $(6) parasitics
 define clock_report
 	@test -n "$(CHECK_LAYOUT)" || (echo "error: the layout tool laypnr is not on PATH"; false)
 	@test -n "$(2)" || (echo "error: no database with a clock tree under $(call check_results,$(1))"; false)
-	$(call checked,clock_$(1),env CLOCK_DB=$(2) CLOCK_SDC=constraints/$(1).func.sdc \
+	$(call checked,clock_$(1)$(CLOCK_LOG_SUFFIX),env CLOCK_DB=$(2) CLOCK_SDC=constraints/$(1).func.sdc \
 	  CLOCK_LIBS="$(CHECK_SLOW_LIBS) $(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  CLOCK_PORTS="$(4)" CLOCK_PORT_LIMIT_PS=$(5) CLOCK_SPEF=$(6) \
 	  $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_report.tcl)
-	grep -q "^clock report passed" $(CHECKS)/clock_$(1).log
+	grep -q "^clock report passed" $(CHECKS)/clock_$(1)$(CLOCK_LOG_SUFFIX).log
 endef
 
 clock-report-tile:
@@ -135,10 +141,11 @@ clock-report-top:
 # The placed tile, before its tree, must fail for want of a tree, and the
 # routed top must fail a port register limit of 5 ps.
 clock-report-fault:
-	! $(MAKE) --no-print-directory clock-report-tile CLOCK_DB_TILE=$(call check_results,triangle_tile)/3_place.odb
-	grep -E "^violation: clock clk has no tree" $(CHECKS)/clock_triangle_tile.log
-	! $(MAKE) --no-print-directory clock-report-top CLOCK_PORT_LIMIT_TOP=5
-	grep -E "^violation: port register .* over 5 ps" $(CHECKS)/clock_curve_intersector.log
+	! $(MAKE) --no-print-directory clock-report-tile CLOCK_DB_TILE=$(call check_results,triangle_tile)/3_place.odb \
+	  CLOCK_LOG_SUFFIX=_fault
+	grep -E "^violation: clock clk has no tree" $(CHECKS)/clock_triangle_tile_fault.log
+	! $(MAKE) --no-print-directory clock-report-top CLOCK_PORT_LIMIT_TOP=5 CLOCK_LOG_SUFFIX=_fault
+	grep -E "^violation: port register .* over 5 ps" $(CHECKS)/clock_curve_intersector_fault.log
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -159,6 +166,9 @@ FLAT_FAULTS        := $(CHECKS)/flat_faults
 # The layout tool times the flat design with sign-off's timing model.
 FLAT_TIMER         := $(CURDIR)/tools/signoff_timer.tcl
 
+# Linking fails on any cell that no Liberty file or netlist holds.
+FLAT_LINK          := $(CURDIR)/tools/flat_link.tcl
+
 # The kit's 2025 release of the FF RVT SIMPLE cells repeats the 2021 cells,
 # so it stays out.
 flat_libs          = $(filter-out %_250407.lib.gz,$(call corner_libs,$(1))) $(LIB_DIR)/$(SRAM).lib
@@ -176,12 +186,12 @@ echo "flat timing: $(1) at $(2), log $(CHECKS)/$(3).log"; \
 	(env FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 	  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_TILE_VIEW=$(flat_view_$(2)) \
 	  FLAT_SDC=constraints/curve_intersector.$(1).sdc FLAT_REFERENCE_SDC=$(CHECKS)/$(3).reference.sdc \
-	  FLAT_TIMER=$(FLAT_TIMER) $(4) \
+	  FLAT_TIMER=$(FLAT_TIMER) FLAT_LINK=$(FLAT_LINK) $(4) \
 	  $(CHECK_TIMEOUT) $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_reference.tcl \
 	  > $(CHECKS)/$(3).log 2>&1 && \
 	 env FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) \
-	  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(CHECKS)/$(3).reference.sdc FLAT_TIMER=$(FLAT_TIMER) \
+	  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(CHECKS)/$(3).reference.sdc FLAT_TIMER=$(FLAT_TIMER) FLAT_LINK=$(FLAT_LINK) \
 	  FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_OMIT_SPEF= $(filter-out FLAT_SDC=%,$(4)) \
 	  $(CHECK_TIMEOUT) /usr/bin/time -v -o $(CHECKS)/$(3).time \
 	  $(CHECK_LAYOUT) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_timing.tcl \

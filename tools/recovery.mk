@@ -110,7 +110,7 @@ define recovery_flat_scene
 	  FLAT_TOP_SPEF=$(call results,curve_intersector)/6_final.spef \
 	  FLAT_LIBS="$(call flat_libs,$(flat_corner))" FLAT_TILE_VIEW=$(flat_view_$(flat_corner)) \
 	  FLAT_SDC=$(CURDIR)/constraints/curve_intersector.$(flat_mode).sdc \
-	  FLAT_REFERENCE_SDC=$(RECOVERY_FLAT)/$(1).reference.sdc FLAT_TIMER=$(FLAT_TIMER) \
+	  FLAT_REFERENCE_SDC=$(RECOVERY_FLAT)/$(1).reference.sdc FLAT_TIMER=$(FLAT_TIMER) FLAT_LINK=$(FLAT_LINK) \
 	  $(LAYOUT) -exit -no_splash -threads 3 $(CURDIR)/scripts/flat_reference.tcl \
 	  > $(RECOVERY_FLAT)/$(1).reference.log 2>&1 && \
 	 env RECOVER_SCENE=$(1) RECOVER_LIBS="$(call flat_libs,$(flat_corner))" \
@@ -128,7 +128,7 @@ define recovery_flat_scene
 endef
 
 $(RECOVERY_FLAT)/undo.tsv: $(TILE_RECOVERED)/plan.odb $(TOP_RECOVERED)/plan.odb $(TILE_VIEW_FILES) \
-    flow/common/recover_flat.tcl scripts/flat_reference.tcl flow/common/recovery.mk $(FLAT_TIMER)
+    flow/common/recover_flat.tcl scripts/flat_reference.tcl flow/common/recovery.mk $(FLAT_TIMER) $(FLAT_LINK)
 	rm -rf $(RECOVERY_FLAT)
 	mkdir -p $(RECOVERY_FLAT)
 	for round in $$(seq 1 $(RECOVERY_FLAT_ROUNDS)); do \
