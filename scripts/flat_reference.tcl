@@ -13,11 +13,11 @@ proc fail {reason} {
     exit 1
 }
 
-foreach variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LIBS FLAT_TILE_VIEW FLAT_SDC FLAT_REFERENCE_SDC FLAT_TIMER} {
+foreach variable {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LIBS FLAT_TILE_VIEW FLAT_SDC FLAT_REFERENCE_SDC FLAT_TIMER FLAT_LINK} {
     if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} { fail "$variable is not set" }
 }
 foreach path [concat $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_LIBS) \
-                  $::env(FLAT_TILE_VIEW) $::env(FLAT_SDC) $::env(FLAT_TIMER)] {
+                  $::env(FLAT_TILE_VIEW) $::env(FLAT_SDC) $::env(FLAT_TIMER) $::env(FLAT_LINK)] {
     if {![file isfile $path] || ![file readable $path]} { fail "cannot read $path" }
 }
 
@@ -26,7 +26,8 @@ foreach path [concat $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_
 # ------------------------------------------------------------------------------
 foreach lib [concat $::env(FLAT_LIBS) $::env(FLAT_TILE_VIEW)] { read_liberty $lib }
 read_verilog $::env(FLAT_TOP_NETLIST)
-if {![link_design -no_black_boxes curve_intersector]} { fail "the top does not link with the tile's view" }
+if {[catch {source $::env(FLAT_LINK)} message]} { fail "link settings not read: $message" }
+if {![link_flat curve_intersector]} { fail "the top does not link with the tile's view" }
 if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} { fail "top SPEF not read: $message" }
 if {[catch {source $::env(FLAT_TIMER)} message]} { fail "timer settings not read: $message" }
 

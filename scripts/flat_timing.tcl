@@ -35,13 +35,13 @@ proc load_count {object} {
 # Inputs
 # ------------------------------------------------------------------------------
 foreach variable {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_LIBS FLAT_SDC
-                  FLAT_CORNER FLAT_MODE FLAT_TIMER} {
+                  FLAT_CORNER FLAT_MODE FLAT_TIMER FLAT_LINK} {
     if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} { fail "$variable is not set" }
 }
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
 foreach path [concat $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_SPEF) \
-                  $::env(FLAT_TILE_SPEF) $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TIMER)] {
+                  $::env(FLAT_TILE_SPEF) $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TIMER) $::env(FLAT_LINK)] {
     if {![file isfile $path] || ![file readable $path]} { fail "cannot read $path" }
 }
 
@@ -54,7 +54,8 @@ set omitted [expr {[info exists ::env(FLAT_OMIT_SPEF)] ? $::env(FLAT_OMIT_SPEF) 
 foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_TILE_NETLIST)
-if {![link_design -no_black_boxes $top]} { fail "$top does not link: a cell is in no Liberty file or netlist" }
+if {[catch {source $::env(FLAT_LINK)} message]} { fail "link settings not read: $message" }
+if {![link_flat $top]} { fail "$top does not link: a cell is in no Liberty file or netlist" }
 
 set instances [lsort -dictionary [lmap cell [get_cells * -filter "ref_name == $tile"] { get_full_name $cell }]]
 if {![llength $instances]} { fail "$top holds no instance of $tile" }
