@@ -1,15 +1,15 @@
 # ==============================================================================
-# clock.mk : top clock trees, SRAM clocks and repair
+# clock.mk : top clock trees, macro clocks and repair
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
-# LVT buffers, BUFx12f at the root and in the trunks. The builder balances
-# the tile clock pins against the top's registers with the tile's insertion
-# delay from its timing view. The trunks get their rule from the hook below,
-# so the builder adds none.
-export PRE_CTS_TCL          = $(FLOW_DIR)/curve_intersector/clock_sram_detach.tcl
+# LVT buffers, BUFx12f at the root and in the trunks. The SRAM clock pins
+# join the tree after it is built, and the tile clock pins are moved to
+# where their banks' registers need them. The trunks get their rule from the
+# hook below, so the builder adds none.
+export PRE_CTS_TCL          = $(FLOW_DIR)/curve_intersector/clock_macro_detach.tcl
 export CTS_ARGS             = -root_buf BUFx12f_ASAP7_75t_L \
                               -tree_buf BUFx12f_ASAP7_75t_L \
                               -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
@@ -18,11 +18,12 @@ export CTS_ARGS             = -root_buf BUFx12f_ASAP7_75t_L \
                               -apply_ndr none
 
 # ------------------------------------------------------------------------------
-# SRAM clocks and trunks
+# Macro clocks and trunks
 # ------------------------------------------------------------------------------
-export POST_CTS_TCL         = $(FLOW_DIR)/curve_intersector/clock_sram_attach.tcl
+export POST_CTS_TCL         = $(FLOW_DIR)/curve_intersector/clock_macro_attach.tcl
 export SRAM_CLOCK_LEAD      = 60
 export SRAM_CLOCK_BUFFER    = BUFx4_ASAP7_75t_L
+export TILE_CLOCK_BUFFER    = BUFx6f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Repair on the trees
