@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 # ------------------------------------------------------------------------------
 # Constraints on the tree

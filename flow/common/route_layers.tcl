@@ -14,3 +14,11 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
 # that undid the hold of over a thousand scan paths, which then took 2,000
 # hold buffers, so they are left out at this stage.
 set ::env(SKIP_LAST_GASP) 1
+
+source [file join [file dirname [info script]] hold_cells.tcl]
+
+# A level may give the repair after global route a hold margin of its own,
+# in place of the one that the repair on the tree keeps.
+if {[info exists ::env(GLOBAL_ROUTE_HOLD_MARGIN)]} {
+    set ::env(HOLD_SLACK_MARGIN) $::env(GLOBAL_ROUTE_HOLD_MARGIN)
+}

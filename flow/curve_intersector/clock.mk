@@ -30,10 +30,11 @@ export TILE_CLOCK_BUFFER    = BUFx6f_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The SRAM inputs keep 50 ps of hold by skew, not by margin. On the
-# extracted wires the register at the mean clock arrival moved, and the fill
-# inputs, behind their clock gate, lost 10 ps of hold at the fast corner,
-# while the tile outputs into the bank nodes lost 18 ps of setup against
-# the global routes. Both margins cover that.
-export HOLD_SLACK_MARGIN    = 12
+# The SRAM inputs keep 50 ps of hold by skew, not by margin. Each hold
+# repair keeps the margin that the gap between its wire estimate and the
+# extracted wires calls for (Specification, Hold Margins): 5 ps on the tree,
+# 9 ps after global route (route.mk) and 5 ps on the routed top. Setup keeps
+# 20 ps, because the tile outputs into the bank nodes lost 18 ps of setup
+# against the global routes.
+export HOLD_SLACK_MARGIN    = 5
 export SETUP_SLACK_MARGIN   = 20

@@ -49,6 +49,9 @@ export SCAN_CHAINS          = clk 0 4
 
 export SKIP_REPORT_METRICS  = 1
 
+# Hold repair may take these; every other step keeps to the usual cells.
+export HOLD_CELLS           = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
