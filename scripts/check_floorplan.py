@@ -172,7 +172,7 @@ def synthesized_area(netlist_path, lef):
     return area, count
 
 
-def check_outline(report, design, lef, level, tile_design, netlist_path, tile_area=None):
+def check_outline(report, design, lef, settings, level, tile_design, netlist_path, tile_area=None):
     core = core_box(design, lef)
     width = design.microns(core[2] - core[0])
     height = design.microns(core[3] - core[1])
@@ -185,6 +185,7 @@ def check_outline(report, design, lef, level, tile_design, netlist_path, tile_ar
 
     # Tiles count at their own placed cell area, and SRAMs at their outline.
     inner = 0.0
+    outline_inner = None
     if level == "top":
         tiles = [c for c in design.components.values() if c.master == TILE_MASTER]
         srams = [c for c in design.components.values() if SRAM_MASTER.fullmatch(c.master)]
@@ -196,12 +197,23 @@ def check_outline(report, design, lef, level, tile_design, netlist_path, tile_ar
         inner = len(tiles) * tile_area + sram_area
         report.figure("tile cells", f"{len(tiles)} x {tile_area:.0f} um2", source)
         report.figure("SRAMs", f"{len(srams)}, {sram_area:.0f} um2")
+
+        # The outline was sized once, with the tile area that the settings
+        # keep, so later savings in the tile leave it as it was.
+        frozen = settings.get("OUTLINE_TILE_AREA")
+        if frozen is not None:
+            try:
+                frozen = float(frozen)
+            except ValueError:
+                raise ParseError(f"OUTLINE_TILE_AREA is '{frozen}', not a number")
+            outline_inner = len(tiles) * frozen + sram_area
+            report.figure("outline tile cells", f"{len(tiles)} x {frozen:.0f} um2", "OUTLINE_TILE_AREA")
         target, aspect, aspect_target, band = TOP_UTILIZATION, width / height, TOP_ASPECT, TOP_ASPECT_BAND
     else:
         target, aspect, aspect_target, band = TILE_UTILIZATION, max(width, height) / min(width, height), \
             TILE_ASPECT, TILE_ASPECT_BAND
 
-    outline = (synthesized + inner) / core_area
+    outline = (synthesized + (inner if outline_inner is None else outline_inner)) / core_area
     placed = (placed_area + inner) / core_area
     report.figure("outline utilization", f"{100 * outline:.1f} %",
                   f"target {100 * target:.0f} % +/- {100 * OUTLINE_BAND:.0f}")
@@ -722,7 +734,7 @@ def main():
             tile_design = physical.read_def(arguments.tile_def)
         print(f"Floorplan check of {design.name} ({arguments.level}) from {arguments.def_path}")
 
-        core = check_outline(report, design, lef, arguments.level, tile_design, arguments.netlist,
+        core = check_outline(report, design, lef, settings, arguments.level, tile_design, arguments.netlist,
                              arguments.tile_area)
         if arguments.level == "top":
             check_macros(report, design, lef, settings, core)

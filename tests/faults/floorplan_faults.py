@@ -100,8 +100,10 @@ def chain_of(design, netlist, chain):
     return list(reversed(flops))
 
 
-def logic_fed(netlist, flops):
-    """The first flop whose D comes from a gate with several inputs."""
+def logic_fed(netlist, flops, start=0):
+    """The first flop from start on, then from the chain's head, whose D
+    comes from a gate with several inputs."""
+    flops = flops[start:] + flops[:start]
     for flop in flops:
         driver = netlist.driver.get(netlist.net(flop, "D"))
         if driver and driver[0] != "PIN" and netlist.kind(driver[0]) == "logic" \
@@ -120,7 +122,7 @@ def tile_faults(layout_path, design, netlist):
                    r"violation: pin-edge: 1 pins on the north edge, such as hit_valid"))
 
     layout = Layout(layout_path)
-    flop = logic_fed(netlist, chain_of(design, netlist, 1)[400:])
+    flop = logic_fed(netlist, chain_of(design, netlist, 1), 400)
     layout.move_connection(flop, "SI", layout.connection(flop, "D"))
     faults.append(("tile_chain_broken", layout, None,
                    r"violation: scan-chains: chain 1 is broken: driven by .*which is no buffer"))
@@ -170,7 +172,7 @@ def top_faults(layout_path, design, netlist):
                    r"violation: pin-edge: res_valid is on the inside edge, not the west"))
 
     layout = Layout(layout_path)
-    flop = logic_fed(netlist, chain_of(design, netlist, 66)[600:])
+    flop = logic_fed(netlist, chain_of(design, netlist, 66), 600)
     layout.move_connection(flop, "SI", layout.connection(flop, "D"))
     faults.append(("top_chain_broken", layout, None,
                    r"violation: scan-chains: chain 66 is broken: driven by "))
