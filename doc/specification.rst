@@ -334,6 +334,54 @@ take ``scan_en`` as their test enable.
      -
      - Barycentric weights of P1 and P2, or 0 when not found
 
+The tile's port budgets are listed below, each counted from the mean clock
+arrival at the tile's registers. The maximum delays share each cycle between
+the top and the tile. The minimum delays are 0, so that the tile alone holds
+every input that the top launches with no delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 54
+
+   * - Ports
+     - Maximum
+     - Minimum
+     - Basis
+   * - Vertex group
+     - 320 ps in
+     - 0
+     - SRAM clock-to-output (218 ps, clocked 60 ps early) and about 160 ps of
+       repeated wire from the bank's pin edge
+   * - Constant group
+     - 260 ps in
+     - 0
+     - Bank register of the ray broadcast, about 60 ps clock-to-output and
+       200 ps of repeated wire
+   * - Hit outputs
+     - 600 ps out
+     - 0
+     - The bank node compares four distances in the cycle after the tile's
+       output register
+   * - ``rst_n``
+     - 450 ps in
+     - 0
+     - The top's reset register fans out to all 16 tiles
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 300 ps
+     - 0
+     - Wires and the scan enable's buffer tree at the top
+
+The constant group's minimum was derived from the routed top of release 1.1
+(run top_layout_37, FF, extracted wires, ``scripts/tile_pin_arrivals.tcl``).
+The earliest arrival at a tile's constant pins, less the top's late arrival
+at that tile's clock pin, is 116.2 ps at ``u_tile_2`` and 160.5 ps at
+``u_tile_14``, with a mean of 140.6 ps and a spread of 44.3 ps over the 16
+tiles. The tile's reference register, at its mean clock arrival, is clocked
+113.3 ps after the clock pin at FF (early arrival). The mean less the spread
+less that arrival is -17 ps, and even the worst tile alone leaves 2.9 ps,
+under a margin of 5 ps, so the minimum stays 0. The vertex group is launched
+by the SRAM, whose view is typical only, so its minimum stays 0 as well.
+
 5.3 Tile Stages
 ---------------
 
@@ -541,7 +589,11 @@ below the SRAM, so the outline keeps the SRAMs upright and comes out at about
 The outline is frozen with the RTL. The die of the top is at most
 171,500 um2 and that of the tile at most 7,200 um2, the outlines that 52% and
 58% give at the frozen content (170,738 and 7,151 um2 in run make_signoff_01),
-with room for grid rounding only.
+with room for grid rounding only. The top's outline counts each tile at the
+4,415.3 um2 of standard cells of release 1.0's routed tile, so that later
+savings in the tile's layout leave the spine and channels as they are. With
+the tile of release 1.1 (4,267 um2) the placed utilization of the top is
+51.0% (run top_layout_37).
 
 6.3 Spine Tracks
 ----------------
@@ -585,12 +637,24 @@ criterion.
 tile row to the spine centre, and from there a balanced tree reaches the west
 end, the spine centre, the four banks and the 16 tile clock pins at matched
 insertion delay. Its trunks use double width and spacing. The port registers
-of ``clk`` (job, result and fill) lie within 45 ps of their mean arrival. The
-top's tree allows for the tile's insertion delay from the tile's timing view.
+of ``clk`` (job, result and fill) lie within 45 ps of their mean arrival.
 The SRAM clock pins hang on the register tree and are clocked about 60 ps
 ahead of the bank's flip-flops, which covers the SRAM's 50 ps input hold by
 skew instead of delay cells on some 2,000 SRAM inputs. The fill write path
 has the setup margin for it.
+
+Each tile's registers are clocked with the top registers that it exchanges
+data with. After the tree is built, the mean late arrival at SS of the
+registers that launch the tile's ray inputs and capture its hit outputs is
+the tile's reference, and its clock pin aims at the reference less the
+insertion delay of the tile's slow view. A pin more than 8 ps off that aim
+is taken off its branch and fed by a buffer of its own from the tree node
+that brings it nearest, early rather than late, with up to three more
+buffers for what is still missing. The tree builder alone hung the tile
+pins one tree level earlier or later from one placement to the next, and
+the bank nodes' capture registers, which take the tile outputs with no logic
+between, then missed hold by up to 31 ps before repair (runs top_layout_30
+and top_layout_32 in the record of release 1.1).
 
 ``pclk`` enters beside ``clk`` and reaches only the APB logic. The two clocks
 are asynchronous. Levels cross through ``sync_bit`` and counter values through
@@ -623,6 +687,17 @@ in every test cycle. Each tile has four balanced chains.
 The top's chains stay within one clock domain, none ends on a synchronizer's
 first stage, and none is longer than 2,000 flip-flops.
 
+The chains are stitched after global placement. In each clock domain the
+flip-flops are grouped by their clock gate (or the clock port, for those
+without one), the groups follow each other west to east by their mean x, and
+each group runs as a serpentine of 5 um bands, in x order within a band and
+upward and downward by turns. The domain's order is then cut into its chains
+with lengths that differ by at most one. A hop within one gate's branch
+shares the clock path up to that branch, so the derates act on little
+uncommon clock and the hop needs no hold cell. Stitched by position alone,
+5,886 of the top's 8,711 hops crossed between branches and took 4,364 hold
+cells (release 1.0).
+
 The chains at the top's ports are listed below.
 
 .. list-table::
@@ -642,6 +717,64 @@ The chains at the top's ports are listed below.
      - ``pclk``
      - The APB domain's flip-flops
 
+7.4 Hold Repair
+---------------
+
+Hold is repaired on the tree with the placement's wire estimate, again after
+global route with the global routes' estimate, and at the top a last time on
+the routed, extracted wires. Nothing takes out what an earlier stage put in,
+so each stage keeps only the margin that the gap between its estimate and
+the extracted wires calls for. The gaps below were measured with
+``scripts/endpoint_slacks.tcl`` and ``scripts/slack_gap.py`` at FF in the
+functional mode, over the endpoints whose extracted hold slack is under
+40 ps, as the estimate's slack less the extracted slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - Estimate (stage)
+     - Run
+     - Median
+     - 10th pct.
+     - 90th pct.
+   * - Placement (tree)
+     - top_layout_32
+     - -0.3 ps
+     - -2.1 ps
+     - 4.5 ps
+   * - Placement (tree)
+     - top_layout_37
+     - -0.3 ps
+     - -2.0 ps
+     - 7.1 ps
+   * - Global routes
+     - top_layout_32
+     - 0.2 ps
+     - -0.8 ps
+     - 2.4 ps
+   * - Global routes
+     - top_layout_37
+     - 0.2 ps
+     - -0.9 ps
+     - 5.5 ps
+
+The routed repair keeps 5 ps on the extracted wires. The repair after global
+route keeps 9 ps, that is 5 ps and the 90th percentile of its gap rounded to
+4 ps, so that about one endpoint in ten is left to the routed repair (86
+cells on top_layout_37). The repair on the tree keeps 5 ps, because the
+repair after global route judges every endpoint again on a better estimate.
+Release 1.0 kept 12 ps at both stages. The tile keeps 6 ps at both, because
+hold inside the tile reads 4 to 6 ps worse in flat timing than in the tile
+alone, and it has no routed repair.
+
+Hold repair, and no other step, may use the kit's hold buffers HB1xp67 to
+HB4xp67 (RVT), which give 13 to 35 ps at FF against 14 ps for a BUFx2, at
+0.058 to 0.102 um2 against 0.073 um2. Setup repair runs first without them.
+Synthesis and every other layout step keep them out, because the placement
+repairs took them as port buffers and repeaters, where their drive is too
+weak.
+
 8. Power and Vt
 ===============
 
@@ -658,7 +791,7 @@ SLVT cells in the tile. SLVT must stay at most 25% of the cells, and RVT must
 be at least 35% of the tile's cells and of the top's own cells, with every
 timing target still met. ASAP7's Vt flavours share footprints, so a swap
 needs no new routing. The tile's final stage is that swap: SLVT cells with at
-least 100 ps of setup slack move to LVT, each swap timed again on the
+least 80 ps of setup slack move to LVT, each swap timed again on the
 extracted wires and undone below 60 ps, until SLVT is at most 24%. RVT then
 stands above its floor at both levels without a move to RVT (Project Checks,
 Status).

@@ -32,7 +32,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # The SRAM inputs keep 50 ps of hold by skew, not by margin. Each hold
 # repair keeps the margin that the gap between its wire estimate and the
-# extracted wires calls for (Specification, Hold Margins): 5 ps on the tree,
+# extracted wires calls for (Specification, Hold Repair): 5 ps on the tree,
 # 9 ps after global route (route.mk) and 5 ps on the routed top. Setup keeps
 # 20 ps, because the tile outputs into the bank nodes lost 18 ps of setup
 # against the global routes.

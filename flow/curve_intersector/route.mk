@@ -15,8 +15,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export ROUTE_ADJUSTMENTS    = M2 0.35  M3 0.20  M4 0.20  M5 0.20  M6 0.10  M7 0.10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_layers.tcl
 
-# The global-route estimate reads hold within 3.6 ps of the extracted wires
-# at the 90th percentile, and the routed repair keeps 5 ps on top.
+# The routed repair keeps 5 ps, and the global-route estimate reads hold
+# within 2.4 to 5.5 ps of the extracted wires at the 90th percentile
+# (Specification, Hold Repair).
 export GLOBAL_ROUTE_HOLD_MARGIN = 9
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_figures.tcl
 
