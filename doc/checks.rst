@@ -137,7 +137,10 @@ resized cells of timing repair. It may lie up to 5 points above the target.
 That covers the repair seen so far (2.9 points in the tile and 1.8 at the
 top) with room for the clock tree, and keeps the tile below 65 %, above which
 legalisation starts to move cells far enough to cost timing. At the top, each
-tile counts at the cell area of its own placed DEF.
+tile counts at the cell area of its own placed DEF in the placed figure, and
+at ``OUTLINE_TILE_AREA`` of the top's settings in the outline figure, since
+that area fixed the outline (Specification, Floorplan). The planted fault
+``top_outline_area`` sets that area to 5,000 um2 and must fail the band.
 
 1.4 Planted Faults
 ------------------
@@ -181,6 +184,8 @@ are listed below.
      - ``utilization``: outline figure outside 58 % +/- 1
    * - ``MAX_ROUTING_LAYER`` of the tile set to M6
      - ``routing-layer``: above M5
+   * - ``OUTLINE_TILE_AREA`` of the top set to 5,000 um2
+     - ``utilization``: outline figure outside 52 % +/- 1
    * - Tile DEF without SPECIALNETS, tile DEF cut short in NETS
      - An error and exit status 2
 
@@ -361,6 +366,8 @@ one, or else the mean over its states. The limits are listed below.
 
 ``vt-fault`` turns every LVT and RVT cell of a copy of the tile's DEF to its
 SLVT twin and passes only if the report then fails the SLVT limit at 100 %.
+Its report goes to ``vt_fault/vt_tile.log``, so that the tile's own report
+stands.
 
 5. Clock Report
 ===============
@@ -383,7 +390,8 @@ SRAM is clocked early on purpose. They are listed on lines of their own, with
 their lead on the registers' mean. ``clock-report-fault`` runs the report on
 the tile's placed database, which has no tree, and on the routed top with a
 port register limit of 5 ps. It passes only if both runs fail with those
-violations.
+violations. Its reports go to ``clock_LEVEL_fault.log``, beside the levels'
+own.
 
 6. Flat Timing Across the Hierarchy
 ===================================

@@ -206,6 +206,9 @@ def top_faults(layout_path, design, netlist):
     faults.append(("top_tile_turned", layout, None,
                    r"violation: orientation: u_tile_2 is N, north row column 1 needs FN"))
 
+    faults.append(("top_outline_area", Layout(layout_path), ("OUTLINE_TILE_AREA", "5000"),
+                   r"violation: utilization: outline 5\d\.\d % is outside 52 \+/- 1 %"))
+
     layout = Layout(layout_path)
     layout.replace("PINS", "job_valid", r"LAYER M\d", "LAYER M8")
     faults.append(("top_pin_layer", layout, None,
