@@ -163,3 +163,10 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Release 1.1 holds the top's own routed logic to 37,500 cells (release
+# 1.0: 42,123), with the chains by clock branch, the tile clock pins set by
+# their banks' registers and the hold margins of each repair stage.
+[[goal]]
+figure = "placed_cells"
+max = 37500

@@ -180,3 +180,15 @@ load_ff = 5
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.12
+
+# Release 1.1 holds the top's own routed logic to 37,500 cells (release
+# 1.0: 42,123), with the chains by clock branch, the tile clock pins set by
+# their banks' registers and the hold margins of each repair stage.
+[[goal]]
+figure = "placed_cells"
+max = 37500
+
+# Release 1.1 keeps the workload's power at TT under release 1.0's 363.0 mW.
+[[goal]]
+figure = "power_mw"
+max = 362.9

@@ -69,3 +69,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Release 1.1 holds the tile's routed layout to 30,200 cells (release 1.0:
+# 31,560), with the chains by clock branch and hold buffers in hold repair.
+[[goal]]
+figure = "placed_cells"
+max = 30200

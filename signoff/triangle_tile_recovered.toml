@@ -85,3 +85,9 @@ load_ff = 5
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.064
+
+# Release 1.1 holds the tile's routed layout to 30,200 cells (release 1.0:
+# 31,560), with the chains by clock branch and hold buffers in hold repair.
+[[goal]]
+figure = "placed_cells"
+max = 30200
