@@ -259,3 +259,58 @@ record Top: Spine Tracks at Their Cause), so no fix is in the layout.
        with the column pitch on the 0.048 um grid. The top's width does not
        enter it.
      - Detailed route of tile_layout_09 and top_layout_25, clean
+
+6. Review of the Layout Changes of Release 1.1
+==============================================
+
+The layout changes of release 1.1 (chains by clock branch, the kept outline,
+the tile clock pins set against their banks' registers, the hold margins of
+each stage, hold buffers, and the tile's constant-group budget) were
+reviewed with the requirements and a description of the changes with their
+measured figures. The reviewer worked cases on scan shift and chain rules,
+clock alignment at FF and SS, the sign-off clock checks, the hold margins,
+the hold buffers at SS and the outline against the utilization band. The
+faults found are listed below. The review found no fault in the chain order
+and balance (1,261 or 1,262 flip-flops a clk chain, the worst scan-input
+hold at global route repaired from -40.5 to +9.0 ps), the vertex and constant
+budgets at FF, or the hold margin of 9 ps after global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With the hold buffers free for every layout step, port buffering took
+       HB1xp67 for all 894 top inputs and the tile's 425 ports, the tile
+       view's ``hit_*`` load limit fell from 92.16 to 23.04 fF, the slowest
+       top output slew at placement reached 558 ps, and setup after global
+       route ended at -58.1 ps.
+     - high
+     - The hold buffers are free for hold repair only; setup repair runs
+       first without them (Specification, Hold Repair).
+     - tile_layout_15 and top_layout_37 (port buffers BUFx3 again, setup
+       met)
+   * - The floorplan check summed the current tile's area into the outline
+       utilization: with the kept outline it read 50.6% against 52 +/- 1%.
+     - medium
+     - The outline figure counts the tiles at OUTLINE_TILE_AREA, the placed
+       figure at their real area.
+     - Floorplan check on top_layout_37 (52.0% and 51.0%) and its faults
+   * - Aligning each tile's registers with its banks' registers takes away
+       the 35 to 70 ps by which the tiles led in release 1.0, which the
+       tile-output paths into the compare logic used for setup.
+     - medium
+     - None kept. Setup is met after routing (+2.4 ps, top_layout_37). A
+       lead of 25 ps saved 199 cells but left hold at 4.0 ps, under the
+       routed repair's 5 ps (top_layout_38).
+     - top_layout_37, top_layout_38, flat timing in the release run
+   * - The slack script read the constraints before the wires, so the port
+       budgets counted from another register than in the flow, and 398 port
+       endpoints read under 0 ps where the flow read +5.1 ps.
+     - low
+     - The script loads the wires first. The gaps were measured again
+       (90th percentile 2.4 and 5.5 ps), and the margin of 9 ps stands.
+     - ``scripts/endpoint_slacks.tcl`` on top_layout_32 and top_layout_37
