@@ -86,7 +86,7 @@ proc mean_arrival {clock_pins} {
 proc attach {nodes pin target short buffer step} {
     set block [ord::get_db_block]
     set macro [[$pin getInst] getName]
-    set clock_pin "$macro/clk"
+    set clock_pin "$macro/[[$pin getMTerm] getName]"
     lassign [location $pin] x y
     lassign $step step_x step_y
 
@@ -97,13 +97,19 @@ proc attach {nodes pin target short buffer step} {
                    -buffer_name ${short}_clock -net_name ${short}_clock \
                    -location [list [expr {$x + $step_x}] [expr {$y + $step_y}]]]
     set made [list $first]
-    set input [[$block findInst [get_full_name $first]] findITerm A]
+    set buffer_inst [$block findInst [get_full_name $first]]
+    set input [$buffer_inst findITerm A]
 
+    # The buffer stands beside the node's driver, so that the node carries a
+    # stub and the buffer drives the long wire. A long wire on a node of the
+    # upper tree slowed every register below it.
     set scores {}
     set early 0
     foreach node $tries {
         $input disconnect
         $input connect [$block findNet $node]
+        lassign [lrange [dict get $nodes $node] 1 2] node_x node_y
+        $buffer_inst setLocation [ord::microns_to_dbu $node_x] [ord::microns_to_dbu $node_y]
         estimate_parasitics -placement
         set arrival [late_arrival $clock_pin]
         lappend scores [list $node [expr {$arrival > $target + 8.0 ? 1000.0 + $arrival - $target : abs($arrival - $target)}]]
@@ -113,6 +119,8 @@ proc attach {nodes pin target short buffer step} {
     set node [lindex [lsort -real -index 1 $scores] 0 0]
     $input disconnect
     $input connect [$block findNet $node]
+    lassign [lrange [dict get $nodes $node] 1 2] node_x node_y
+    $buffer_inst setLocation [ord::microns_to_dbu $node_x] [ord::microns_to_dbu $node_y]
     estimate_parasitics -placement
     set arrival [late_arrival $clock_pin]
 
