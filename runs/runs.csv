@@ -77,3 +77,17 @@ make_signoff_03,2026-12-24,curve_intersector,signoff,7.8,0,4.2,74,0,6392,42123,1
 make_signoff_03,2026-12-24,triangle_tile_recovered,signoff (release),10.5,0,7.0,0,0,4415,31560,1e7adbc,recovered tile SIGNOFF PASS with --release (29 checks); flat stage undid no move
 make_signoff_03,2026-12-24,curve_intersector_recovered,signoff (release),4.5,0,4.2,74,0,6392,42123,1e7adbc,recovered top SIGNOFF PASS with --release (31 checks); 19 of 19 own checks pass; flat +4.3 ps setup SS and +4.1 ps hold FF; 2 h 16 min in all
 ci_01,2026-12-23,both,CI,,,,,,,,4021c37,scripts/ci.sh in a fresh clone with an empty HOME: 9 of 9 steps pass in 1076 s
+tile_layout_13,2026-12-24,triangle_tile,GDS,13.7,0.0,5.6,,,4315,30275,uncommitted,chains by clock branch (96c093d); SLVT swap from 80 ps; scan-input hold cells 18 against 573
+top_layout_30,2026-12-24,curve_intersector,GDS,3.4,0.0,5.0,,,6245,40388,uncommitted,chains by clock branch on tile_layout_13 with the outline computed from that tile (spine 59.40 um); setup -95.7 ps at global route; reproduces the top_layout_29 signature
+top_layout_31,2026-12-24,curve_intersector,global route,-7.5,-9.6,11.9,,,6559,44327,75af10a,commit 75af10a rebuilt with its own tile (chains by band without grouping); stopped at global route
+top_layout_32,2026-12-24,curve_intersector,GDS,2.8,0.0,5.1,10,,6156,39272,uncommitted,chains by clock branch with release 1.0's outline; 1300 hold cells on tile outputs; 112 tile-output endpoints under 0 ps without hold cells at global route
+top_layout_33,2026-12-24,curve_intersector,GDS,2.9,0.0,5.1,,,6192,39499,uncommitted,as top_layout_32 with the bank registers held to their strip by a region; setup -60.9 ps at global route; ray-constant repeaters 1380 against 1542; not kept
+top_layout_34,2026-12-24,curve_intersector,global route,-137.0,-11551.8,12.0,2029,,6279,41261,uncommitted,region and tile clock pins set by their banks; overflow 2029 tracks at the strip of bank 1; stopped
+top_layout_35,2026-12-24,curve_intersector,global route,-16.3,-16.3,9.1,14,,6206,38212,uncommitted,tile clock pins set by their banks without the region; hold margin 12 ps on the tree and 9 ps after global route; stopped
+top_layout_36,2026-12-24,curve_intersector,GDS,3.2,0.0,5.1,16,,6217,39618,uncommitted,as top_layout_35 with 5 ps on the tree; 1674 hold cells on the fill inputs
+tile_layout_14,2026-12-24,triangle_tile,GDS,16.7,0.0,7.9,,,4286,30227,uncommitted,hold buffers free for every step; they became port buffers and repeaters; not kept
+tile_layout_15,2026-12-24,triangle_tile,GDS,22.5,0.0,5.3,,,4267,30010,1be3a2c,hold buffers in hold repair only; 789 hold cells
+top_layout_37,2026-12-24,curve_intersector,GDS,2.4,0.0,5.4,18,,6042,38265,1be3a2c,hold buffers in hold repair only on tile_layout_15; 2393 hold cells; tile-output endpoints under 12 ps without hold cells 18
+top_layout_38,2026-12-24,curve_intersector,GDS,1.3,0.0,4.0,15,,6020,38066,uncommitted,as top_layout_37 with the tile registers 25 ps ahead of their banks; hold 4.0 ps under the routed repair's 5 ps; not kept
+rebuild_1_0,2026-12-24,both,GDS,2.9,0.0,5.1,74,,6392,42123,1e7adbc,checkout of release 1.0 rebuilt to GDS after release 1.1 (make layout-tile layout-top); tile 31560 cells +17.7/+5.9 ps and top 42123 cells +2.9/+5.1 ps as in make_signoff_03's layouts
+top_layout_39,2026-12-24,curve_intersector,GDS,2.6,0.0,5.2,10,,6021,38005,0e26d88,as top_layout_37 with each moved clock pin's buffer beside its tree node; port registers -19.0/+26.6 ps about their mean (clock report, extracted); 2226 hold cells; overflow 10 tracks first and repaired
