@@ -24,7 +24,7 @@ curve_intersector_recovered,exceptions,18
 curve_intersector_recovered,hold_slack_ns,0.000574
 curve_intersector_recovered,max_delays_ns,0.909
 curve_intersector_recovered,period_ns,0.909
-curve_intersector_recovered,power_mw,68.6972
+curve_intersector_recovered,power_mw,330.723
 curve_intersector_recovered,setup_slack_ns,0.002313
 curve_intersector_recovered,synth_cells,23314
 curve_intersector_recovered,timed_endpoints,51990
