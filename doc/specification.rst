@@ -650,7 +650,12 @@ the tile's reference, and its clock pin aims at the reference less the
 insertion delay of the tile's slow view. A pin more than 8 ps off that aim
 is taken off its branch and fed by a buffer of its own from the tree node
 that brings it nearest, early rather than late, with up to three more
-buffers for what is still missing. The tree builder alone hung the tile
+buffers for what is still missing. That buffer stands beside the node's
+driver and drives the wire to the tile itself, because a long wire hung on a
+node of the upper tree delayed every register below it: with the buffers at
+the tile pins the result queue's registers came 62 to 78 ps after the mean
+of the port registers (run top_layout_37), and with them at the nodes within
+27 ps (run top_layout_39). The SRAM clock pins are fed the same way. The tree builder alone hung the tile
 pins one tree level earlier or later from one placement to the next, and
 the bank nodes' capture registers, which take the tile outputs with no logic
 between, then missed hold by up to 31 ps before repair (runs top_layout_30
