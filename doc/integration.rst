@@ -113,7 +113,10 @@ its own.
 The released design is the recovered one. The figures in these notes come
 from its views as ``make handoff HANDOFF_VARIANT=recovered`` built and read
 them in the tree of run make_signoff_03 (commit 1e7adbc), unless another run
-is named.
+is named. They are those of release 1.0, the declared release. Release 1.1
+changes only the layout (pins, outline, ports and clocks at the boundary
+stay as they are) and is not signed off; the figures that it moves, cells,
+slack, power and leakage, are in the run record Release 1.1.
 
 2. Views
 ========
