@@ -666,3 +666,12 @@ SDC's derates at SS, so its skew is larger than the sign-off command's. The
 tiles' clock pins arrive 240.7 ps ahead of the top's registers, about one
 tile insertion delay. The four-state runs of the netlists carry no delays
 (section 3.4).
+
+Run make_signoff_04 (commit 85d8cce) ran every check on the recovered
+layouts of release 1.1 (tile_layout_15 and top_layout_39 after recovery),
+and every check and every fault run passed. The Vt report gave SLVT 13.6%
+and RVT 61.2% in the tile and SLVT 6.6% and RVT 85.3% in the top's own
+logic, the top's port registers lay within -19.0 and +26.6 ps of their mean,
+and flat timing gave +2.4 ps of setup at SS and +1.7 ps of hold at FF in
+functional mode. The floorplan check counts the top's outline at the tile
+area that fixed it (52.0%) and reads 51.0% placed.

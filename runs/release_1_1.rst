@@ -294,16 +294,19 @@ renewed ``runs/signoff.csv`` and of make_signoff_04.
      - 554.0, 394.9, 10,290 uW
    * - Workload power at TT, recovered tile and top
      - 18.36, 363.0 mW
-     - 16.38, TOP_POWER mW
+     - 16.38, 330.7 mW
    * - Setup and hold slack, recovered tile
      - +10.5, +7.0 ps
      - +9.9, +5.3 ps
    * - Setup and hold slack, recovered top
      - +4.5, +4.2 ps
-     - TOP_SLACK
+     - +2.3, +0.6 ps
    * - Flat setup at SS and hold at FF, recovered
      - +4.3, +4.1 ps
-     - +2.6, +5.1 ps
+     - +2.4, +1.7 ps
+   * - Static IR drop of the top, VSS, closed and recovered
+     - 1.92% (recovered)
+     - 2.01% (missed), 1.99%
 
 The job and fill inputs keep a minimum input delay of 0 from the
 Specification, and the registers that capture them are clocked up to 45 ps
@@ -339,3 +342,35 @@ tile_layout_15 and top_layout_39.
   was not measured, and the cell counts of the runs that were not kept
   differ from the kept ones by about as much as runs differed from each
   other (hold cells on the fill inputs ranged from 13 to 1,674).
+
+5. The Release Run
+==================
+
+``make signoff RECOVERY_SIGNOFF_FLAGS=--release`` ran in a fresh clone of
+commit 85d8cce beside the locked limits (run make_signoff_04, about 2 h 28
+min). The clone was made at f9fd6e1 and fast-forwarded to 85d8cce while the
+layouts were still being built; the two commits differ only in the recovered
+top's row of ``runs/signoff.csv``, the text of ``signoff/pending`` and the
+Specification.
+
+.. code-block:: text
+
+   PASS signoff-tile
+   SIGNOFF PASS triangle_tile: 28 passed
+   FAIL signoff-top
+   SIGNOFF FAIL curve_intersector (not signed off): 28 passed; failed: ir; open: goals
+           fail drop/VSS: 2.0117 % (at most 2), 14.1 mV at clkbuf_11_7__f_clk (107.244, 160.92)
+   PASS signoff-tile-recovered
+   SIGNOFF PASS triangle_tile_recovered: 29 passed
+   FAIL signoff-top-recovered
+   SIGNOFF FAIL curve_intersector_recovered (not signed off): 30 passed; failed: goals
+           fail placed_cells: 38005 (at most 37500)
+   PASS project-checks
+
+All 19 own checks and their planted faults passed; flat timing gave
++2.4 ps of setup at SS and +1.7 ps of hold at FF. The record check passed
+at every level. The IR hot spot of the closed top lies at a tree buffer just
+north of bank 0's high SRAM, in the thin rows between the SRAM and the tile
+row, and was not traced further; the recovered top, with the same cells in
+other Vt flavours, read 1.99%. Release 1.1 is therefore not signed off, and
+its hand-off views were not built.

@@ -91,3 +91,8 @@ top_layout_37,2026-12-24,curve_intersector,GDS,2.4,0.0,5.4,18,,6042,38265,1be3a2
 top_layout_38,2026-12-24,curve_intersector,GDS,1.3,0.0,4.0,15,,6020,38066,uncommitted,as top_layout_37 with the tile registers 25 ps ahead of their banks; hold 4.0 ps under the routed repair's 5 ps; not kept
 rebuild_1_0,2026-12-24,both,GDS,2.9,0.0,5.1,74,,6392,42123,1e7adbc,checkout of release 1.0 rebuilt to GDS after release 1.1 (make layout-tile layout-top); tile 31560 cells +17.7/+5.9 ps and top 42123 cells +2.9/+5.1 ps as in make_signoff_03's layouts
 top_layout_39,2026-12-24,curve_intersector,GDS,2.6,0.0,5.2,10,,6021,38005,0e26d88,as top_layout_37 with each moved clock pin's buffer beside its tree node; port registers -19.0/+26.6 ps about their mean (clock report, extracted); 2226 hold cells; overflow 10 tracks first and repaired
+ci_02,2026-12-24,both,CI,,,,,,,,85d8cce,.ci/run in a fresh clone with an empty HOME: 9 of 9 steps pass in 1381 s
+make_signoff_04,2026-12-24,triangle_tile,signoff,27.7,0,5.3,0,0,4267,30010,85d8cce,make signoff RECOVERY_SIGNOFF_FLAGS=--release from a fresh clone beside the locked limits; closed tile SIGNOFF PASS (28 checks)
+make_signoff_04,2026-12-24,curve_intersector,signoff,4.6,0,0.6,10,0,6021,38005,85d8cce,closed top SIGNOFF FAIL: ir VSS 2.0117% against 2.0%; goals open (placed_cells 38005 against 37500); 28 checks pass
+make_signoff_04,2026-12-24,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,85d8cce,recovered tile SIGNOFF PASS with --release (29 checks)
+make_signoff_04,2026-12-24,curve_intersector_recovered,signoff (release),2.3,0,0.6,10,0,6021,38005,85d8cce,recovered top SIGNOFF FAIL with --release on the open goal placed_cells only (30 checks pass; IR 1.99%; power 330.7 mW); 19 of 19 own checks pass; flat +2.4 ps setup SS and +1.7 ps hold FF
