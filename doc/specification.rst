@@ -786,8 +786,13 @@ weak.
 The top's grid has M8 and M9 straps across the die, M7 straps 5.4 um apart,
 M6 straps 4.32 um apart over the spine and 2.88 um apart over the tiles,
 where they cross the tile's power pins on M5, and M5 straps over each SRAM
-to its M4 pins. Each tile draws about 27 mA, which the denser M6 straps over
-it carry. The static IR-drop limit of 3% per rail is shared as 2.0% at the top and
+to its M4 pins. The top's own rows get M1 and M2 rails and M5 straps
+10.8 um apart. The rows stop 1 um from each SRAM, and the core's M5 straps
+reach to 0.5 um from it above and below, so that the first rail above and
+below each SRAM meets the straps across the SRAM's width; with the straps
+stopped at 1 um, those two rails had no via over the SRAM's 35 um and read
+up to 14.1 mV (2.01%) on VSS (make_signoff_04). Each tile draws about 27 mA,
+which the denser M6 straps over it carry. The static IR-drop limit of 3% per rail is shared as 2.0% at the top and
 1.0% in the tile, since the drops of the two levels add. Each SRAM counts
 3.5 mW.
 

@@ -53,7 +53,12 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 # ------------------------------------------------------------------------------
 # The SRAM's supply pins are M4 bars across its width. M5 straps over it join
 # them to the M6 straps; the first and last stay 1.5 um inside its edges.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1.0 1.0 1.0 1.0}
+# The rows stop 1 um above and below the SRAM, so with a halo of 1 um there
+# the core's M5 straps ended 0.5 um past the first rail, which then had no
+# via over the SRAM's 35 um span: the VSS rail above each SRAM and the VDD
+# rail below it were fed from the SRAM's sides alone (14.1 mV of drop at
+# bank 0's high SRAM). A halo of 0.5 um there lets the straps reach them.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1.0 0.5 1.0 0.5}
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 5.00 -offset 1.500
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
