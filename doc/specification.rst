@@ -780,6 +780,25 @@ Synthesis and every other layout step keep them out, because the placement
 repairs took them as port buffers and repeaters, where their drive is too
 weak.
 
+7.5 Setup Repair
+----------------
+
+Setup is repaired on the tree with the placement's wire estimate, again
+after global route, and at the top a last time on the extracted wires. The
+repair on the tree keeps 20 ps, because the placement estimate reads setup
+a median 13.9 ps above the extracted wires and 40.2 ps at the 90th
+percentile, and the tile outputs into the bank nodes lost 18 ps against the
+global routes. The global routes' estimate reads setup a median 1.0 ps under
+the extracted wires (-16.5 ps at the 10th and +29.5 ps at the 90th
+percentile), so the repair after global route keeps no margin of its own,
+and the routed repair keeps 2 ps on the extracted wires. The gaps were
+measured on top_layout_39 at SS in the functional mode with
+``scripts/endpoint_slacks.tcl`` and ``scripts/slack_gap.py``, over the 255
+endpoints whose extracted setup slack is under 40 ps. Release 1.1 had kept
+20 ps after global route too; that repair added 1,510 repeaters, many of
+them against misses that the extracted wires did not show, and the hold
+repair after it took about 1,600 hold buffers.
+
 8. Power and Vt
 ===============
 

@@ -22,3 +22,9 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 if {[info exists ::env(GLOBAL_ROUTE_HOLD_MARGIN)]} {
     set ::env(HOLD_SLACK_MARGIN) $::env(GLOBAL_ROUTE_HOLD_MARGIN)
 }
+
+# Likewise a setup margin of its own, from the gap between the global routes'
+# estimate and the extracted wires.
+if {[info exists ::env(GLOBAL_ROUTE_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(GLOBAL_ROUTE_SETUP_MARGIN)
+}

@@ -19,6 +19,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_layers.tcl
 # within 2.4 to 5.5 ps of the extracted wires at the 90th percentile
 # (Specification, Hold Repair).
 export GLOBAL_ROUTE_HOLD_MARGIN = 9
+
+# Setup repair after global route keeps no margin of its own: the global
+# routes' estimate reads setup a median 1.0 ps under the extracted wires
+# (Specification, Setup Repair), and the routed repair keeps 2 ps.
+# The tree's 20 ps covers the placement estimate and is not kept here.
+export GLOBAL_ROUTE_SETUP_MARGIN = 0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_figures.tcl
 
 # ------------------------------------------------------------------------------
