@@ -878,7 +878,10 @@ both modes at SS and FF, and undone when the setup slack through the moved
 cell falls under the setup band. After every 2,000 kept moves a round finds
 every endpoint under the setup or the hold band in each mode and corner. An
 endpoint that lies under a band must be no worse than at closure, and the
-moves on its path or on a net of its path are undone until none is. A round
+moves on its path or on a net of its path are undone until none is. Where
+no move lies there, the moves that drive another input of a cell on the
+path are undone, because the timer gives a cell's output the worst slew
+over all its inputs; an endpoint that fell with neither stops the run. A round
 also undoes the moves that put a pin over a slew, capacitance or fanout
 limit.
 

@@ -133,9 +133,11 @@ report_worst moved
 # Undo moves on paths that fell
 # ------------------------------------------------------------------------------
 # As in the level's own recovery, a move is near a path when its cell is on
-# the path or loads one of the path's nets.
+# the path or loads one of the path's nets, or, where none is, when it drives
+# another input of a cell on the path, whose output slew it can set.
 proc moves_near {end} {
     set near {}
+    set cells {}
     foreach point [get_property $end points] {
         set pin [get_property $point pin]
         set net [get_nets -quiet -of_objects $pin]
@@ -145,6 +147,20 @@ proc moves_near {end} {
             set move [move_of [get_full_name [$other instance]]]
             if {$move ne "" && ![dict exists $::undone {*}$move]} { lappend near $move }
         }
+        if {![get_property $pin is_port]} { lappend cells [$pin instance] }
+    }
+    if {![llength $near]} {
+        foreach cell $cells {
+            foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                set net [get_nets -quiet -of_objects $input]
+                if {$net eq ""} continue
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set move [move_of [get_full_name [$driver instance]]]
+                    if {$move ne "" && ![dict exists $::undone {*}$move]} { lappend near $move }
+                }
+            }
+        }
+        if {[llength $near]} { puts "recovery flat: moves at side inputs of a path: [lsort -unique $near]" }
     }
     lsort -unique $near
 }

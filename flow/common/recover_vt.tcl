@@ -218,8 +218,12 @@ proc endpoints_under_band {} {
 # A move that slows a path is on it. One that speeds a path's driver through
 # its lighter input loads a net of it. Moves are kept by the timer's names,
 # which lack the database's escapes.
+# Where none is, a move that drives another input of a cell on the path: the
+# timer gives a cell's output the worst slew over all its inputs, so a slower
+# side input can slow the path's next stage.
 proc moves_near {end} {
     set near {}
+    set cells {}
     foreach point [get_property $end points] {
         set pin [get_property $point pin]
         set net [get_nets -quiet -of_objects $pin]
@@ -229,6 +233,20 @@ proc moves_near {end} {
             set name [string map {\\ ""} [get_full_name [$other instance]]]
             if {[dict exists $::moved $name]} { lappend near $name }
         }
+        if {![get_property $pin is_port]} { lappend cells [$pin instance] }
+    }
+    if {![llength $near]} {
+        foreach cell $cells {
+            foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                set net [get_nets -quiet -of_objects $input]
+                if {$net eq ""} continue
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set name [string map {\\ ""} [get_full_name [$driver instance]]]
+                    if {[dict exists $::moved $name]} { lappend near $name }
+                }
+            }
+        }
+        if {[llength $near]} { puts "recovery: moves at side inputs of a path: [lsort -unique $near]" }
     }
     lsort -unique $near
 }
