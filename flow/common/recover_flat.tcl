@@ -133,9 +133,10 @@ report_worst moved
 # Undo moves on paths that fell
 # ------------------------------------------------------------------------------
 # As in the level's own recovery, a move is near a path when its cell is on
-# the path or loads one of the path's nets, or, where none is, when it drives
-# another input of a cell on the path, whose output slew it can set.
-proc moves_near {end} {
+# the path or loads one of the path's nets, or, where none is on a setup
+# path, when it drives another input of a combinational cell on the path,
+# whose output slew it can set.
+proc moves_near {end delay} {
     set near {}
     set cells {}
     foreach point [get_property $end points] {
@@ -149,8 +150,9 @@ proc moves_near {end} {
         }
         if {![get_property $pin is_port]} { lappend cells [$pin instance] }
     }
-    if {![llength $near]} {
+    if {![llength $near] && $delay eq "max"} {
         foreach cell $cells {
+            if {[get_property $cell is_macro] || [get_property $cell is_sequential]} continue
             foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
                 set net [get_nets -quiet -of_objects $input]
                 if {$net eq ""} continue
@@ -160,7 +162,10 @@ proc moves_near {end} {
                 }
             }
         }
-        if {[llength $near]} { puts "recovery flat: moves at side inputs of a path: [lsort -unique $near]" }
+        if {[llength $near]} {
+            puts [format "recovery flat: %s at %.2f ps, moves at side inputs: %s" [get_full_name [get_property $end endpoint]] \
+                      [get_property $end slack] [lsort -unique $near]]
+        }
     }
     lsort -unique $near
 }
@@ -173,7 +178,7 @@ for {set pass 1} {$pass <= 30} {incr pass} {
         set before [expr {[dict exists $baseline $key] ? [lindex [dict get $baseline $key] 0] : 1e9}]
         if {$slack >= $before - $tolerance} continue
         set end [find_timing_paths -path_delay [lindex $key 0] -to $pin -endpoint_path_count 1]
-        set near [moves_near $end]
+        set near [moves_near $end [lindex $key 0]]
         if {![llength $near]} {
             report_checks -path_delay [lindex $key 0] -to $pin -format full_clock_expanded
             error "recovery: $key fell to [format %.2f $slack] ps flat with no move near it"

@@ -218,10 +218,11 @@ proc endpoints_under_band {} {
 # A move that slows a path is on it. One that speeds a path's driver through
 # its lighter input loads a net of it. Moves are kept by the timer's names,
 # which lack the database's escapes.
-# Where none is, a move that drives another input of a cell on the path: the
-# timer gives a cell's output the worst slew over all its inputs, so a slower
-# side input can slow the path's next stage.
-proc moves_near {end} {
+# Where none is on a setup path, a move that drives another input of a
+# combinational cell on it: for setup the timer gives a cell's output the
+# worst slew over all its inputs, so a slower side input can slow the next
+# stage. Registers and macros pass no slew from input to output.
+proc moves_near {end delay} {
     set near {}
     set cells {}
     foreach point [get_property $end points] {
@@ -235,8 +236,9 @@ proc moves_near {end} {
         }
         if {![get_property $pin is_port]} { lappend cells [$pin instance] }
     }
-    if {![llength $near]} {
+    if {![llength $near] && $delay eq "max"} {
         foreach cell $cells {
+            if {[get_property $cell is_macro] || [get_property $cell is_sequential]} continue
             foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
                 set net [get_nets -quiet -of_objects $input]
                 if {$net eq ""} continue
@@ -246,7 +248,10 @@ proc moves_near {end} {
                 }
             }
         }
-        if {[llength $near]} { puts "recovery: moves at side inputs of a path: [lsort -unique $near]" }
+        if {[llength $near]} {
+            puts [format "recovery: %s at %.2f ps, moves at side inputs: %s" [get_full_name [get_property $end endpoint]] \
+                      [get_property $end slack] [lsort -unique $near]]
+        }
     }
     lsort -unique $near
 }
@@ -284,7 +289,7 @@ proc round {label} {
             lassign $found slack end
             set before [expr {[dict exists $::baseline $key] ? [lindex [dict get $::baseline $key] 0] : 1e9}]
             if {$slack >= $before - $::tolerance} continue
-            set near [moves_near $end]
+            set near [moves_near $end [lindex $key 1]]
             if {![llength $near]} {
                 report_checks -path_delay [lindex $key 1] -scenes [lindex $key 0] -to [get_pins [lindex $key 2]] \
                     -format full_clock_expanded -fields {cap slew}
