@@ -314,3 +314,83 @@ budgets at FF, or the hold margin of 9 ps after global route.
      - The script loads the wires first. The gaps were measured again
        (90th percentile 2.4 and 5.5 ps), and the margin of 9 ps stands.
      - ``scripts/endpoint_slacks.tcl`` on top_layout_32 and top_layout_37
+
+7. Review of the Grid, Setup Margin and Recovery Changes
+========================================================
+
+Three changes after make_signoff_04 were reviewed with the requirements and
+the changes themselves: the SRAM grid's halo cut to 0.5 um above and below,
+no setup margin in the
+repair after global route, and the recovery's rule for an endpoint that
+fell with no move on its path. The reviewer read the layout, sign-off and
+recovery outputs of top_layout_40 and the SRAM's LEF and Liberty, and
+recomputed the setup gaps of top_layout_39 by endpoint group. The faults
+found are listed below. The review found no short or spacing fault at the
+SRAM pins with the 0.5 um halo, every rail beside the SRAMs fed by at least
+two straps, no loop in the recovery's rounds (undone moves are frozen and
+the passes are capped), and no move on a clock path or clock net load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The hold repair after global route keeps the same setup floor as the
+       setup repair, now 0 ps: a hold buffer on a job-port path at 25 ps
+       after global route may leave 0 to 5 ps there, and those registers
+       read up to 51.7 ps worse on extracted wires.
+     - medium
+     - A setup floor of 20 ps for the hold repair alone was tried on the
+       tree of top_layout_41 and changed nothing (39,331 cells against
+       39,222), so it was not kept. Listed as open; the routed repair must
+       mend such a path, and sign-off's slack judges it.
+     - Sign-off slack of the released top
+   * - The pooled setup gap mixed internal paths (90th percentile 3.2 ps)
+       with the job-port registers (38.5 ps), so the stated 90th percentile
+       of 29.5 ps did not describe either.
+     - medium
+     - The Specification (Setup Repair) gives the two groups apart and
+       derives the margin from the internal one.
+     - The table in that section
+   * - The side-input rule took every input of every cell on the path,
+       registers and macros too: on top_layout_40 seven of 27 undone moves
+       drove a tile's ray inputs, which have no arc to its hit outputs.
+     - medium
+     - Only combinational cells on the path count; registers and macros
+       are skipped.
+     - Recovery of the released top
+   * - For a hold endpoint the timer keeps the smallest slew over a cell's
+       inputs, so a slower side input cannot cost hold; the rule undid such
+       moves anyway.
+     - medium
+     - The rule applies to setup endpoints only; a hold endpoint that fell
+       with no move near it still stops the run.
+     - Recovery of the released top
+   * - The rule looks one level back only: a move behind an unmoved cell
+       that drives a side input is missed.
+     - low
+     - None. Such an endpoint stops the run, so nothing passes unseen.
+     - Listed as open
+   * - The log named the undone moves but not the endpoint or its slack.
+     - low
+     - The log line gives both.
+     - Recovery logs
+   * - The grid's text gave the SRAM's width as 35 um (it is 33.25 um, and
+       the rail had no via over 43 um), and the IR figure came from
+       top_layout_40, which also carried the margin change.
+     - low
+     - Text corrected; the IR figure is that of the layout that carries
+       both changes.
+     - Sign-off of the released top
+
+The grid halo of 0.5 um gave each of those rails 9 to 12 vias, and the
+closed top read 1.25% on VDD and 0.74% on VSS, but global route then
+overflowed by 880 tracks at the SRAMs' pin edges, against 24 with the old
+grid on the same placement. Cutting the rows 1.2 um above and below every
+macro instead was tried (top_layout_41): overflow stayed at 26 tracks, but
+that placement's hold repair after global route took 2,958 hold buffers and
+the top came to 39,222 cells. The longer straps stand, and the overflow
+target is listed as missed (Specification, Power and Vt).

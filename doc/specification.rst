@@ -787,17 +787,49 @@ Setup is repaired on the tree with the placement's wire estimate, again
 after global route, and at the top a last time on the extracted wires. The
 repair on the tree keeps 20 ps, because the placement estimate reads setup
 a median 13.9 ps above the extracted wires and 40.2 ps at the 90th
-percentile, and the tile outputs into the bank nodes lost 18 ps against the
-global routes. The global routes' estimate reads setup a median 1.0 ps under
-the extracted wires (-16.5 ps at the 10th and +29.5 ps at the 90th
-percentile), so the repair after global route keeps no margin of its own,
-and the routed repair keeps 2 ps on the extracted wires. The gaps were
-measured on top_layout_39 at SS in the functional mode with
-``scripts/endpoint_slacks.tcl`` and ``scripts/slack_gap.py``, over the 255
-endpoints whose extracted setup slack is under 40 ps. Release 1.1 had kept
-20 ps after global route too; that repair added 1,510 repeaters, many of
-them against misses that the extracted wires did not show, and the hold
-repair after it took about 1,600 hold buffers.
+percentile. The gaps of the global routes' estimate fall in two groups, as
+the table below gives them. They were measured on top_layout_39 at SS in
+the functional mode with ``scripts/endpoint_slacks.tcl`` and
+``scripts/slack_gap.py``, over the 255 endpoints whose extracted setup
+slack is under 40 ps, as the estimate's slack less the extracted slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoints
+     - Count
+     - Median
+     - 10th pct.
+     - 90th pct.
+   * - Internal paths, most of them in the reduction
+     - 133
+     - -9.9 ps
+     - -17.4 ps
+     - 3.2 ps
+   * - Registers behind the job port
+     - 122
+     - 1.1 ps
+     - -2.0 ps
+     - 38.5 ps
+
+The global routes read internal paths 9.9 ps worse than the extracted
+wires at the median, and one endpoint in ten up to about 3 ps better, which
+the routed repair with its 2 ps takes up (6 cells on top_layout_40). The
+repair after global route therefore keeps no margin of its own. The
+registers behind the job port read up to 51.7 ps worse on the extracted
+wires than on the global routes. Their input budget counts from the
+register at the mean clock arrival, which each stage finds on its own
+wires, and the cause of the gap was not traced further. No margin at this
+stage would cover it, so those registers rely on their own slack. The
+hold repair at this stage keeps the same setup floor of 0 ps, so a hold
+buffer there can take a job-port path's setup down to that floor. A floor
+of 20 ps for the hold repair alone, tried on the tree of top_layout_41,
+left the cells and the setup at global route as they were (39,331 cells,
+-47.7 ps). Release 1.1 had kept 20 ps after global route too. That repair
+added 1,510 repeaters on top_layout_39, many of them against misses that
+the extracted wires did not show, and the hold repair after it took about
+1,600 hold buffers.
 
 8. Power and Vt
 ===============
@@ -808,9 +840,16 @@ where they cross the tile's power pins on M5, and M5 straps over each SRAM
 to its M4 pins. The top's own rows get M1 and M2 rails and M5 straps
 10.8 um apart. The rows stop 1 um from each SRAM, and the core's M5 straps
 reach to 0.5 um from it above and below, so that the first rail above and
-below each SRAM meets the straps across the SRAM's width; with the straps
-stopped at 1 um, those two rails had no via over the SRAM's 35 um and read
-up to 14.1 mV (2.01%) on VSS (make_signoff_04). Each tile draws about 27 mA,
+below each SRAM meets the straps across the SRAM's width. With the straps
+stopped at 1 um, the VSS rail above each SRAM and the VDD rail below it had
+no via over the SRAM's 33 um width (43 um between the nearest vias) and
+read up to 14.1 mV (2.01%) on VSS (make_signoff_04). The longer straps
+raised the top's global-route overflow from 24 to 880 tracks on the same
+placement, at the SRAMs' pin edges, though detailed routing still ends
+clean. Cutting the rows 1.2 um above and below every macro instead kept
+the overflow at 26 tracks, but that layout's hold repair after global route
+took 2,958 hold buffers, most of them on the fill data registers, and the
+top came to 39,222 cells (top_layout_41), so the longer straps stand. Each tile draws about 27 mA,
 which the denser M6 straps over it carry. The static IR-drop limit of 3% per rail is shared as 2.0% at the top and
 1.0% in the tile, since the drops of the two levels add. Each SRAM counts
 3.5 mW.
@@ -879,9 +918,10 @@ cell falls under the setup band. After every 2,000 kept moves a round finds
 every endpoint under the setup or the hold band in each mode and corner. An
 endpoint that lies under a band must be no worse than at closure, and the
 moves on its path or on a net of its path are undone until none is. Where
-no move lies there, the moves that drive another input of a cell on the
-path are undone, because the timer gives a cell's output the worst slew
-over all its inputs; an endpoint that fell with neither stops the run. A round
+no move lies there and the endpoint is a setup endpoint, the moves that
+drive another input of a combinational cell on the path are undone,
+because for setup the timer gives a cell's output the worst slew over all
+its inputs. An endpoint that fell with neither stops the run. A round
 also undoes the moves that put a pin over a slew, capacitance or fanout
 limit.
 

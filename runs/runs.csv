@@ -96,3 +96,9 @@ make_signoff_04,2026-12-24,triangle_tile,signoff,27.7,0,5.3,0,0,4267,30010,85d8c
 make_signoff_04,2026-12-24,curve_intersector,signoff,4.6,0,0.6,10,0,6021,38005,85d8cce,closed top SIGNOFF FAIL: ir VSS 2.0117% against 2.0%; goals open (placed_cells 38005 against 37500); 28 checks pass
 make_signoff_04,2026-12-24,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,85d8cce,recovered tile SIGNOFF PASS with --release (29 checks)
 make_signoff_04,2026-12-24,curve_intersector_recovered,signoff (release),2.3,0,0.6,10,0,6021,38005,85d8cce,recovered top SIGNOFF FAIL with --release on the open goal placed_cells only (30 checks pass; IR 1.99%; power 330.7 mW); 19 of 19 own checks pass; flat +2.4 ps setup SS and +1.7 ps hold FF
+grt_margin_0,2026-12-24,curve_intersector,GDS,2.8,0.0,5.0,10,,5969,37584,uncommitted,top_layout_39 from its tree with no setup margin after global route (20 ps before); 37584 cells against 38005; not released (its grid is that of release 1.1)
+grt_margin_10,2026-12-24,curve_intersector,GDS,2.8,0.0,5.1,8,,5998,37797,uncommitted,as grt_margin_0 with 10 ps; routed setup read -15.4 ps before the routed repair; not kept
+top_layout_40,2026-12-24,curve_intersector,GDS,3.0,0.0,5.7,696,,5961,35954,6fea13c,SRAM grid halo 0.5 um above and below and no setup margin after global route; sign-off IR 1.25% VDD and 0.74% VSS; global route overflow 880 tracks first and 696 repaired (24 with the old grid on its placement); not released
+top_layout_41,2026-12-24,curve_intersector,GDS,,,,26,,6089,39222,uncommitted,rows cut 1.2 um above and below every macro with release 1.1's grid; overflow 26 tracks but 2958 hold buffers after global route (1249 on the fill data registers) and setup -52.7 ps there; 39222 cells at global route; not kept
+hold_floor_20,2026-12-24,curve_intersector,global route,-47.7,-1974.0,9.0,,,6098,39331,uncommitted,top_layout_41 from its tree with a setup floor of 20 ps for the hold repair after global route; no gain; not kept
+grt_margin_20_41,2026-12-24,curve_intersector,global route,-59.5,-2495.0,9.3,,,6137,39643,uncommitted,top_layout_41 from its tree with release 1.1's setup margin of 20 ps after global route
