@@ -1,19 +1,19 @@
 name,figure,value
 curve_intersector,bench_cycles_per_kleaf,2000
 curve_intersector,bench_latency_cycles,25
-curve_intersector,cell_area_um2,6020.85
+curve_intersector,cell_area_um2,5961.43
 curve_intersector,core_area_um2,168919
 curve_intersector,die_area_um2,170738
 curve_intersector,excepted_endpoints,288
 curve_intersector,exceptions,18
-curve_intersector,hold_slack_ns,0.000574
+curve_intersector,hold_slack_ns,0.002653
 curve_intersector,max_delays_ns,0.909
 curve_intersector,period_ns,0.909
-curve_intersector,power_mw,337.793
-curve_intersector,setup_slack_ns,0.00463
+curve_intersector,power_mw,337.536
+curve_intersector,setup_slack_ns,0.006077
 curve_intersector,synth_cells,23314
 curve_intersector,timed_endpoints,51990
-curve_intersector,wire_length_um,1.28823e+06
+curve_intersector,wire_length_um,1.27632e+06
 curve_intersector_recovered,bench_cycles_per_kleaf,2000
 curve_intersector_recovered,bench_latency_cycles,25
 curve_intersector_recovered,cell_area_um2,6020.85
