@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include flow/common/recovery.mk
+include flow/curve_intersector/recovery.mk
 
 .PHONY: recover-tile views-tile-recovered recover-top signoff-tile-recovered signoff-top-recovered
 
@@ -23,7 +24,11 @@ RECOVER_SLOW_triangle_tile     = $(SLOW_LIBS)
 RECOVER_FAST_triangle_tile     = $(FAST_LIBS)
 RECOVER_SLOW_curve_intersector = $(SLOW_LIBS) $(TILE_VIEWS)/triangle_tile_slow.lib $(LIB_DIR)/$(SRAM).lib
 RECOVER_FAST_curve_intersector = $(FAST_LIBS) $(TILE_VIEWS)/triangle_tile_fast.lib $(LIB_DIR)/$(SRAM).lib
-RECOVER_INPUTS_curve_intersector = $(TILE_VIEW_FILES)
+RECOVER_INPUTS_curve_intersector = $(TILE_VIEW_FILES) flow/curve_intersector/recovery.mk
+
+# A level may keep a setup band of its own in its rounds.
+RECOVER_SETUP_GUARD_PS_triangle_tile ?= $(RECOVER_SETUP_GUARD_PS)
+RECOVER_SETUP_GUARD_PS_curve_intersector ?= $(RECOVER_SETUP_GUARD_PS)
 
 # The recovered top is finished and streamed with the recovered tile.
 RECOVER_FLOW_curve_intersector = TILE_VIEWS=$(TILE_RECOVERED_VIEWS)
@@ -67,7 +72,7 @@ $(call recovered,$(1))/plan.odb: $(call results,$(1))/6_final.odb flow/common/re
 	  RECOVER_DIR=$(call recovered,$(1)) RECOVER_SDC_DIR=$(CURDIR)/constraints \
 	  RECOVER_SPEF=$(call results,$(1))/6_final.spef RECOVER_LEAKAGE=$(call recovered,$(1))/leakage_ss.txt \
 	  RECOVER_SLOW_LIBS="$(RECOVER_SLOW_$(1))" RECOVER_FAST_LIBS="$(RECOVER_FAST_$(1))" \
-	  RECOVER_SETUP_GUARD_PS=$(RECOVER_SETUP_GUARD_PS) RECOVER_HOLD_GUARD_PS=$(RECOVER_HOLD_GUARD_PS) \
+	  RECOVER_SETUP_GUARD_PS=$(RECOVER_SETUP_GUARD_PS_$(1)) RECOVER_HOLD_GUARD_PS=$(RECOVER_HOLD_GUARD_PS) \
 	  RECOVER_BATCH=$(RECOVER_BATCH) RECOVER_KEEP_PORT_CONES=$(RECOVER_PORT_CONES_$(1)) \
 	  RECOVER_GROUPS="$(RECOVER_GROUPS_$(1))" \
 	  /usr/bin/time -v -o $(call recovered_logs,$(1))/time_recover.log \
