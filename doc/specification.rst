@@ -837,22 +837,22 @@ the extracted wires did not show, and the hold repair after it took about
 The top's grid has M8 and M9 straps across the die, M7 straps 5.4 um apart,
 M6 straps 4.32 um apart over the spine and 2.88 um apart over the tiles,
 where they cross the tile's power pins on M5, and M5 straps over each SRAM
-to its M4 pins. The top's own rows get M1 and M2 rails and M5 straps
-10.8 um apart. The rows stop 1 um from each SRAM, and the core's M5 straps
-reach to 0.5 um from it above and below, so that the first rail above and
-below each SRAM meets the straps across the SRAM's width. With the straps
-stopped at 1 um, the VSS rail above each SRAM and the VDD rail below it had
-no via over the SRAM's 33 um width (43 um between the nearest vias) and
-read up to 14.1 mV (2.01%) on VSS (make_signoff_04). The longer straps
-raised the top's global-route overflow from 24 to 880 tracks on the same
-placement, at the SRAMs' pin edges, though detailed routing still ends
-clean. Cutting the rows 1.2 um above and below every macro instead kept
-the overflow at 26 tracks, but that layout's hold repair after global route
-took 2,958 hold buffers, most of them on the fill data registers, and the
-top came to 39,222 cells (top_layout_41), so the longer straps stand. Each tile draws about 27 mA,
-which the denser M6 straps over it carry. The static IR-drop limit of 3% per rail is shared as 2.0% at the top and
-1.0% in the tile, since the drops of the two levels add. Each SRAM counts
-3.5 mW.
+to its M4 pins. The top's own rows get M1 and M2 rails and M5 straps 10.8 um
+apart. The rows stop 1 um from each SRAM, and the core's M5 straps reach to
+0.5 um from it above and below, so that the first rail above and below each
+SRAM meets the straps across the SRAM's width. With the straps stopped at 1
+um, the VSS rail above each SRAM and the VDD rail below it had no via over
+the SRAM's 33 um width (43 um between the nearest vias) and read up to 14.1
+mV (2.01%) on VSS (make_signoff_04). The longer straps raised the top's
+global-route overflow from 24 to 880 tracks on the same placement, at the
+SRAMs' pin edges, though detailed routing still ends clean. Cutting the rows
+1.2 um above and below every macro instead kept the overflow at 26 tracks,
+but that layout's hold repair after global route took 2,958 hold buffers,
+most of them on the fill data registers, and the top came to 39,222 cells
+(top_layout_41), so the longer straps stand. Each tile draws about 27 mA,
+which the denser M6 straps over it carry. The static IR-drop limit of 3% per
+rail is shared as 2.0% at the top and 1.0% in the tile, since the drops of
+the two levels add. Each SRAM counts 3.5 mW.
 
 Synthesis maps to LVT, RVT and SLVT cells, and the layout's repairs add no
 SLVT cells in the tile. SLVT must stay at most 25% of the cells, and RVT must
@@ -966,7 +966,11 @@ Status), are listed below in ps.
 Endpoint by endpoint (run vt_recovery), the recovery's timing read setup at
 SS at most 3.5 ps above sign-off's in the tile, and at most 3.1 ps above it
 at the top's endpoints within 30 ps of failing. The setup band of 6 ps covers that, with
-2.5 ps to spare. Hold at FF read up to 3.3 ps above sign-off's at the
+2.5 ps to spare. On release 1.1's top, sign-off's own extraction read setup
+up to 6.4 ps below the layout's at the 699 endpoints within 30 ps
+(make_signoff_05; median 2.8 ps above it), where the clock branches to a
+tile and to a bank node's registers lay 6.7 and 0.4 ps later than on the
+layout's wires, so the top's own rounds keep a setup band of 10 ps. Hold at FF read up to 3.3 ps above sign-off's at the
 tile's endpoints within 30 ps and up to 7.3 ps above it at the top's, hold
 inside a tile is 4 to 6 ps worse when the top is timed flat, and the top's
 worst hold at sign-off is 0.9 ps under the flow's. The hold band is 6 ps,

@@ -343,8 +343,8 @@ tile_layout_15 and top_layout_39.
   differ from the kept ones by about as much as runs differed from each
   other (hold cells on the fill inputs ranged from 13 to 1,674).
 
-5. The Release Run
-==================
+5. The First Release Run
+========================
 
 ``make signoff RECOVERY_SIGNOFF_FLAGS=--release`` ran in a fresh clone of
 commit 85d8cce beside the locked limits (run make_signoff_04, about 2 h 28
@@ -374,3 +374,122 @@ north of bank 0's high SRAM, in the thin rows between the SRAM and the tile
 row, and was not traced further; the recovered top, with the same cells in
 other Vt flavours, read 1.99%. Release 1.1 is therefore not signed off, and
 its hand-off views were not built.
+
+6. The Second Build
+===================
+
+make_signoff_04 left two misses at the top: the closed top's static drop on
+VSS (2.0117% against 2.0%) and the top's own cells (38,005 against 37,500).
+Both were traced and fixed in the layout, and the top was built again from
+placement (top_layout_40). The tile was not rebuilt.
+
+**IR drop.** The hot spot lay on the first row above bank 0's high SRAM:
+its VSS rail read 13.1 to 14.1 mV from x = 100 to 111 um, and the next
+VSS rail up read 2.1 mV. The core's M5 straps stop at the SRAM grid's
+halo, 1 um from the SRAM, and pdngen trimmed them to 161.437 um, above the
+first rail at 160.92 um. That rail, and the VDD rail at 112.05 um below
+every SRAM, had no via across the SRAM's width, and were fed from 43 um
+apart. A query of the grid before and after:
+
+.. code-block:: text
+
+   halo 1.0  bank 0 high  VSS rail y 160.920  vias in span 0
+   halo 1.0  bank 0 high  VDD rail y 112.050  vias in span 0
+   halo 0.5  bank 0 high  VSS rail y 160.920  vias in span 9
+   halo 0.5  bank 0 high  VDD rail y 112.050  vias in span 9
+
+With the SRAM grid's halo at 0.5 um above and below, sign-off's drop of
+the closed top reads 1.25% on VDD and 1.30% on VSS (1.75% and 2.01%
+before, run make_signoff_05), and the worst VSS drop now lies at the tiles'
+pins (9.1 mV at u_tile_9). The longer straps raised global route's overflow from 24 to 880
+tracks on the same placement, at the SRAMs' pin edges, and the repaired
+figure of the build is 696 tracks; detailed routing still ends with no
+violation. Cutting the rows 1.2 um above and below every macro instead
+(top_layout_41) kept the overflow at 26 tracks, but that placement's hold
+repair after global route took 2,958 hold buffers, 1,249 of them on the
+fill data registers, and the top came to 39,222 cells at global route. The
+longer straps were kept, and the overflow target is missed. The grid
+change adds only the strap ends and one via stack at each of those rails
+per strap, three or four per SRAM side, and how they move the global
+router's overflow to the pin edges was not found.
+
+**Cells.** The repair after global route kept the tree's setup margin of
+20 ps, though the global routes read internal paths 9.9 ps worse than the
+extracted wires at the median (Specification, Setup Repair). It inserted
+2,314 buffers and removed 804 on top_layout_39, and its hold repair then
+took about 1,600 hold buffers. With no margin at that stage, the same tree
+ended at 37,584 cells (grt_margin_0) and top_layout_40 at 35,954.
+
+**Recovery.** The top's recovery of top_layout_40 first stopped on a tile
+output into bank 2's node that fell to 2.74 ps at SS with no moved cell on
+its path or its nets. A moved cell that drives another input of a cell on
+the path sets that cell's output slew, so the rounds now undo those moves
+at setup endpoints where none lies on the path (Specification, Vt
+Recovery).
+
+**Recovery band.** The first release run of this build (make_signoff_05,
+commit c9ff8fb) signed off the closed tile, the closed top and the
+recovered tile, and failed the recovered top's setup at SS by 0.24 ps:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000244 ns (at least 0), u_tile_14/hit_t[1] to
+        u_hit_reduction.g_bank[3].u_node.node_key_q[22]$_DFF_P_/D
+
+The closed top had 59.6 ps on that path, and the recovery took it to
+6.2 ps on the layout's extracted wires, its band being 6 ps. Sign-off
+extracts the wires itself. On its wires the clock reached u_tile_14's pin
+6.7 ps later (274.5 against 267.8 ps, most of it at the trunk buffer
+clkbuf_1_0_0_clk) and the capture register only 0.4 ps later. Over the 699
+endpoints within 30 ps of failing, sign-off read setup from 2.8 ps above
+(median) to 6.4 ps below the layout's extraction, against the 3.1 ps that
+release 1.0 had measured. The top's recovery now keeps a band of 10 ps; the
+tile and the flat rounds keep 6 ps. The run was stopped, and make signoff
+ran again from a fresh clone (make_signoff_06).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 12 10 12 10
+
+   * - Run
+     - Change
+     - Setup SS, hold FF after routing
+     - Overflow
+     - Cells
+     - Kept
+   * - top_layout_39
+     - Release 1.1 as built at 85d8cce
+     - +2.6, +5.2
+     - 10
+     - 38,005
+     - (1.1)
+   * - grt_margin_0
+     - top_layout_39's tree, no setup margin after global route
+     - +2.8, +5.0
+     - 10
+     - 37,584
+     - yes
+   * - grt_margin_10
+     - The same with 10 ps
+     - +2.8, +5.1
+     - 8
+     - 37,797
+     - no
+   * - top_layout_40
+     - No setup margin after global route, SRAM grid halo 0.5 um
+     - +3.0, +5.7
+     - 696
+     - 35,954
+     - yes
+   * - top_layout_41
+     - Rows cut 1.2 um from every macro, grid of release 1.1
+     - -52.7 at global route
+     - 26
+     - 39,222
+     - no
+   * - hold_floor_20
+     - top_layout_41's tree, hold repair with a 20 ps setup floor
+     - -47.7 at global route
+     -
+     - 39,331
+     - no

@@ -102,3 +102,8 @@ top_layout_40,2026-12-24,curve_intersector,GDS,3.0,0.0,5.7,696,,5961,35954,6fea1
 top_layout_41,2026-12-24,curve_intersector,GDS,,,,26,,6089,39222,uncommitted,rows cut 1.2 um above and below every macro with release 1.1's grid; overflow 26 tracks but 2958 hold buffers after global route (1249 on the fill data registers) and setup -52.7 ps there; 39222 cells at global route; not kept
 hold_floor_20,2026-12-24,curve_intersector,global route,-47.7,-1974.0,9.0,,,6098,39331,uncommitted,top_layout_41 from its tree with a setup floor of 20 ps for the hold repair after global route; no gain; not kept
 grt_margin_20_41,2026-12-24,curve_intersector,global route,-59.5,-2495.0,9.3,,,6137,39643,uncommitted,top_layout_41 from its tree with release 1.1's setup margin of 20 ps after global route
+make_signoff_05,2026-12-24,triangle_tile,signoff,27.7,0,5.3,0,0,4267,30010,c9ff8fb,make signoff RECOVERY_SIGNOFF_FLAGS=--release from a fresh clone (made at 0453159 and fast-forwarded to c9ff8fb before the top's layout); closed tile SIGNOFF PASS (28 checks)
+make_signoff_05,2026-12-24,curve_intersector,signoff,6.1,0,2.7,696,0,5961,35954,c9ff8fb,closed top SIGNOFF PASS (30 checks); IR 1.25% VDD and 1.30% VSS; workload power 337.5 mW; port registers within 24.4 ps of their mean at SS
+make_signoff_05,2026-12-24,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,c9ff8fb,recovered tile SIGNOFF PASS with --release (29 checks)
+make_signoff_05,2026-12-24,curve_intersector_recovered,signoff (release),-0.2,,,696,,5961,35954,c9ff8fb,recovered top failed setup at SS by 0.24 ps (u_tile_14/hit_t[1] to bank 3 node_key_q[22]; 6.2 ps on the layout's extraction); run stopped; top recovery band raised to 10 ps
+ci_03,2026-12-24,both,CI,,,,,,,,c9ff8fb,.ci/run in a fresh clone with an empty HOME: 9 of 9 steps pass in 1104 s
