@@ -107,3 +107,4 @@ make_signoff_05,2026-12-24,curve_intersector,signoff,6.1,0,2.7,696,0,5961,35954,
 make_signoff_05,2026-12-24,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,c9ff8fb,recovered tile SIGNOFF PASS with --release (29 checks)
 make_signoff_05,2026-12-24,curve_intersector_recovered,signoff (release),-0.2,,,696,,5961,35954,c9ff8fb,recovered top failed setup at SS by 0.24 ps (u_tile_14/hit_t[1] to bank 3 node_key_q[22]; 6.2 ps on the layout's extraction); run stopped; top recovery band raised to 10 ps
 ci_03,2026-12-24,both,CI,,,,,,,,c9ff8fb,.ci/run in a fresh clone with an empty HOME: 9 of 9 steps pass in 1104 s
+ci_04,2026-12-24,both,CI,,,,,,,,4764280,.ci/run in a fresh clone with an empty HOME: 9 of 9 steps pass in 1116 s

@@ -16,19 +16,19 @@ curve_intersector,timed_endpoints,51990
 curve_intersector,wire_length_um,1.27632e+06
 curve_intersector_recovered,bench_cycles_per_kleaf,2000
 curve_intersector_recovered,bench_latency_cycles,25
-curve_intersector_recovered,cell_area_um2,6020.85
+curve_intersector_recovered,cell_area_um2,5961.43
 curve_intersector_recovered,core_area_um2,168919
 curve_intersector_recovered,die_area_um2,170738
 curve_intersector_recovered,excepted_endpoints,288
 curve_intersector_recovered,exceptions,18
-curve_intersector_recovered,hold_slack_ns,0.000574
+curve_intersector_recovered,hold_slack_ns,0.002653
 curve_intersector_recovered,max_delays_ns,0.909
 curve_intersector_recovered,period_ns,0.909
-curve_intersector_recovered,power_mw,330.723
-curve_intersector_recovered,setup_slack_ns,0.002313
+curve_intersector_recovered,power_mw,330.51
+curve_intersector_recovered,setup_slack_ns,0.006026
 curve_intersector_recovered,synth_cells,23314
 curve_intersector_recovered,timed_endpoints,51990
-curve_intersector_recovered,wire_length_um,1.28823e+06
+curve_intersector_recovered,wire_length_um,1.27632e+06
 triangle_tile,cell_area_um2,4267.26
 triangle_tile,core_area_um2,6966.21
 triangle_tile,die_area_um2,7151.32
