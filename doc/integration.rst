@@ -81,8 +81,8 @@ that an earlier target builds are copied by ``handoff``, and the ones marked
      - ``handoff``
 
 The released design is taken from the folders in the make variables below.
-By default they name the closed layouts, runs tile_layout_08 and
-top_layout_20, signed off as tile_signoff_06 and top_signoff_03.
+By default they name the closed layouts, runs tile_layout_15 and
+top_layout_40, signed off in make_signoff_06.
 ``HANDOFF_VARIANT=recovered`` takes the Vt-recovered layouts, their tile
 views and their sign-off runs instead, and each folder can also be given on
 its own.
@@ -112,11 +112,9 @@ its own.
 
 The released design is the recovered one. The figures in these notes come
 from its views as ``make handoff HANDOFF_VARIANT=recovered`` built and read
-them in the tree of run make_signoff_03 (commit 1e7adbc), unless another run
-is named. They are those of release 1.0, the declared release. Release 1.1
-changes only the layout (pins, outline, ports and clocks at the boundary
-stay as they are) and is not signed off; the figures that it moves, cells,
-slack, power and leakage, are in the run record Release 1.1.
+them in the tree of run make_signoff_06 (commit b832655, release 1.1),
+unless another run is named. Release 1.1 changes only the layout; the
+pins, outline and ports stay those of release 1.0.
 
 2. Views
 ========
@@ -182,36 +180,36 @@ outputs' earliest change.
      - Output, FF (ps)
    * - Job
      - ``clk``
-     - 54.9
-     - 59.9
-     - 70.6
-     - 171.0
-     - 19.5
-     - 157.7
+     - 61.8
+     - 28.6
+     - 75.9
+     - 176.8
+     - 14.0
+     - 155.8
    * - Fill
      - ``clk``
-     - 88.8
-     - 33.1
-     - 113.5
-     - 254.8
-     - 15.5
-     - 289.4
+     - 80.5
+     - 36.3
+     - 240.7
+     - 262.9
+     - 14.3
+     - 354.9
    * - Result
      - ``clk``
-     - 57.0
-     - 113.8
-     - 80.6
-     - 219.2
-     - 52.0
-     - 241.5
+     - 57.4
+     - 98.2
+     - 83.7
+     - 216.3
+     - 40.7
+     - 225.9
    * - APB
      - ``pclk``
-     - 1974.9
-     - 51.8
-     - 2628.8
-     - 2494.8
-     - 20.2
-     - 2815.9
+     - 1999.6
+     - 40.3
+     - 2638.7
+     - 2517.5
+     - 14.2
+     - 2820.0
 
 These slacks check the models' arcs and are no sign-off figures. The top
 was signed off with the tile's models, and the flat timing of the top with
@@ -265,8 +263,7 @@ libraries with that condition removed from the ten gate cells of each
 library, as sign-off does. The chip must do the same to time the shift
 mode.
 
-The reference registers of the recovered design, the same as those of the
-closed one, are listed below.
+The reference registers of the recovered design are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -278,23 +275,24 @@ closed one, are listed below.
      - FF
    * - Top
      - ``clk``
-     - ``u_hit_reduction.g_bank[2].u_node.capture_v_q[0][14]``
-     - ``u_hit_reduction.g_bank[2].u_node.capture_v_q[2][0]``
+     - ``u_hit_reduction.g_bank[2].u_node.g_segment[5].entry_q[10]``
+     - ``u_hit_reduction.u_store.g_entry[4].record_q[4]``
    * - Top
      - ``pclk``
-     - ``u_apb_regs.apb_prdata[26]``
-     - ``u_apb_regs.u_ack_sync.stage2_q``
+     - ``u_apb_regs.count_request``
+     - ``u_apb_regs.apb_prdata[2]``
    * - Tile
      - ``clk``
-     - ``u_edge.sum_w_s6[19]``
-     - ``u_range_delay.g_copy[5].held[49]``
+     - ``u_normalise.weight_v_magnitude[1]``
+     - ``u_normalise.det_norm[18]``
 
 3. Pins
 =======
 
 The top's die is 625.482 by 272.970 um, and its pins lie on three edges.
 Neighbouring pins alternate between two layers at a 0.096 um pitch. The
-runs of the routed top (top_layout_20) are listed below, with the span of
+runs of the routed top (top_layout_20, placed by the same script in every
+layout since) are listed below, with the span of
 each run along its edge from the die's south-west corner.
 
 .. list-table::
@@ -339,9 +337,8 @@ timing, and the chip makes no connection to a tile.
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V at TT (0.63 V
 at SS and 0.77 V at FF). Both are pins on M9, 58 straps a rail, 1.6 um wide
 and 10.8 um apart, which run north and south over the core's height. M8
-lies beneath them. The recovered block draws 363 mW at TT on the bench's
-workload (make_signoff_03), about 0.52 A. The closed block drew 370 mW, of
-which the tiles and SRAMs took 355 mW (top_signoff_03).
+lies beneath them. The recovered block draws 330.5 mW at TT on the bench's
+workload (make_signoff_06), about 0.47 A. The closed block drew 337.5 mW.
 
 The static IR-drop budget of 3% per rail is shared as 2.0% in the top and
 1.0% in the tile (Specification, Power and Vt), so at those limits no part
@@ -349,7 +346,7 @@ of it is left to the chip. Both levels were measured with the supply held
 at every point of every M9 strap, so the drop of the chip's grid down to the
 straps, and along them between the chip's feed points, is the chip's own
 and comes on top of the block's. The measured drops of the recovered design
-(make_signoff_03), and the part of the 3% that they leave, are listed below.
+(make_signoff_06), and the part of the 3% that they leave, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -360,16 +357,16 @@ and comes on top of the block's. The measured drops of the recovered design
      - VSS
      - Run
    * - Top, limit 2.0%
-     - 1.66%
-     - 1.92%
+     - 1.25%
+     - 1.27%
      - curve_intersector_recovered
    * - Tile, limit 1.0%
-     - 0.20%
+     - 0.13%
      - 0.16%
      - triangle_tile_recovered
    * - Left of the 3% budget
-     - 1.15% (8.0 mV)
-     - 0.92% (6.4 mV)
+     - 1.62% (11.3 mV)
+     - 1.57% (11.0 mV)
      - 
 
 The chip may take the measured margin only on the measured design. A chip
@@ -394,8 +391,8 @@ The insertion delays of the recovered top are listed below. Recovery
 changes no clock cell, so they equal those of the closed top. They count from the clock pin with an ideal edge, as the timing
 models do, and were read by ``make handoff``. A tile's registers lie the
 tile's own insertion behind its clock pin, read from the tile's SS and FF
-views (tile_layout_08). Recovery changes none of the tile's clock cells or
-registers.
+views (tile_layout_08, not read again for release 1.1). Recovery changes
+none of the tile's clock cells or registers.
 
 .. list-table::
    :header-rows: 1
@@ -405,26 +402,26 @@ registers.
      - SS (ps)
      - FF (ps)
    * - Top's ``clk`` registers, mean
-     - 486.0
-     - 308.9
+     - 436.2
+     - 272.8
    * - Tile clock pins (16)
-     - 272.5 to 296.9
-     - 180.3 to 201.8
+     - 252.2 to 287.7
+     - 160.1 to 184.1
    * - Tile registers behind the tile's clock pin
      - 163.5 to 220.3
      - 98.2 to 136.6
    * - SRAM clock pins (8)
-     - 428.7 to 464.3
-     - 276.7 to 299.6
+     - 368.4 to 415.8
+     - 235.9 to 256.4
    * - ``pclk`` registers, mean
-     - 88.5
-     - 58.2
+     - 88.9
+     - 57.7
 
 Sign-off counts the port budgets from the clock port driven by a BUFx4 cell,
-and from there the mean arrival at the top's registers is 499.8 ps at SS,
-380.3 ps at TT and 314.8 ps at FF for ``clk``, and 120.1, 86.7 and 69.1 ps
-for ``pclk``. The SS and FF figures were read again from the recovered top,
-and those at TT come from top_signoff_03. The SRAM clock pins lead the top's
+and from there the mean arrival at the top's registers is 447.1 ps at SS,
+338.0 ps at TT and 277.7 ps at FF for ``clk``, and 122.2, 87.9 and 69.4 ps
+for ``pclk``, read from the clock check of the closed top in
+make_signoff_06; recovery moves no clock cell. The SRAM clock pins lead the top's
 registers on purpose (Specification, Clocks).
 
 5.3 Port Budgets

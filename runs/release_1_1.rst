@@ -251,8 +251,9 @@ that the routed repair keeps. It was not kept.
 
 The figures of both releases are listed below. Release 1.0 is make_signoff_03
 (layouts top_layout_20 and tile_layout_08); release 1.1 is the layout of
-top_layout_39 and tile_layout_15, with the sign-off figures of the runs that
-renewed ``runs/signoff.csv`` and of make_signoff_04.
+top_layout_40 and tile_layout_15, with the sign-off figures of
+make_signoff_06 (section 6). The cell classes come from
+``scripts/added_cells.py`` on the closed top.
 
 .. list-table::
    :header-rows: 1
@@ -266,56 +267,56 @@ renewed ``runs/signoff.csv`` and of make_signoff_04.
      - 30,010
    * - Top's own cells after routing
      - 42,123
-     - 38,005
+     - 35,954
    * - Tile hold cells: scan inputs, ports, all
      - 573, 873, 1,561
      - 17, 441, 789
    * - Top hold cells: scan inputs, job and fill inputs, all
      - 4,364, 947, 5,944
-     - 315, 1,060, 2,226
+     - 123, 705, 1,608
    * - Top hold cells on the bank nodes' registers (D)
      - 420
-     - 445
+     - 529
    * - Tile repeaters (on scan branches)
      - 1,894 (357)
      - 1,128 (94)
    * - Top repeaters: reduction links, fill write data, job and result
        paths, ray constants, all
      - 3,816, 2,988, 1,692, 1,679, 10,894
-     - 3,876, 3,008, 1,759, 1,503, 10,862
+     - 3,017, 2,080, 1,550, 1,518, 8,854
    * - Tile routed wire
      - 238.6 mm
      - 137.3 mm
    * - Global route overflow of the top, first and repaired
      - 89 and 74 tracks
-     - 10 and 10 tracks
+     - 880 and 696 tracks (missed)
    * - Leakage at SS, recovered tile, top's own, block
      - 615.2, 429.7, 11,304 uW
-     - 554.0, 394.9, 10,290 uW
+     - 554.0, 414.3, 10,309 uW
    * - Workload power at TT, recovered tile and top
      - 18.36, 363.0 mW
-     - 16.38, 330.7 mW
+     - 16.38, 330.5 mW
    * - Setup and hold slack, recovered tile
      - +10.5, +7.0 ps
      - +9.9, +5.3 ps
    * - Setup and hold slack, recovered top
      - +4.5, +4.2 ps
-     - +2.3, +0.6 ps
+     - +6.0, +2.7 ps
    * - Flat setup at SS and hold at FF, recovered
      - +4.3, +4.1 ps
-     - +2.4, +1.7 ps
+     - +9.3, +2.7 ps
    * - Static IR drop of the top, VSS, closed and recovered
      - 1.92% (recovered)
-     - 2.01% (missed), 1.99%
+     - 1.30%, 1.27%
 
 The job and fill inputs keep a minimum input delay of 0 from the
 Specification, and the registers that capture them are clocked up to 45 ps
 after the register at the mean arrival from which that budget counts, with
-no common path across the port, so 1,060 cells remain there. Of the 445 on
-the bank nodes' registers, 221 sit on paths between the capture and the
-node registers, which hang from two clock gates' branches, and 180 on the
-tile outputs. The recovery's flat stage took back no move on this layout;
-on top_layout_37 it had taken back 30 of 8,918.
+no common path across the port, so 705 cells remain there. Of the 529 on
+the bank nodes' registers, 269 sit on the tile outputs alone, 132 on paths
+that join a tile output with a node register, and 128 between node
+registers, which hang from two clock gates' branches. The recovery's flat
+stage took back no move on this layout.
 
 The layout picture of the recovered top (top_layout_39 after recovery,
 written by ``make pictures-recovered``) is
@@ -493,3 +494,35 @@ ran again from a fresh clone (make_signoff_06).
      -
      - 39,331
      - no
+
+7. The Release Run
+==================
+
+``make signoff RECOVERY_SIGNOFF_FLAGS=--release`` ran in a fresh clone beside
+the locked limits (run make_signoff_06, 2 h 16 min). The clone was made at
+170a7e7 and fast-forwarded to b832655 while the recovered tile was being
+judged; the commits between change only the run records, the records of
+``runs/signoff.csv`` written by ``--record`` in the same clone, and the
+documents.
+
+.. code-block:: text
+
+   PASS signoff-tile
+   SIGNOFF PASS triangle_tile: 28 passed
+   PASS signoff-top
+   SIGNOFF PASS curve_intersector: 30 passed
+           drop/VDD 1.2494 %, drop/VSS 1.2984 % (at most 2)
+   PASS signoff-tile-recovered
+   SIGNOFF PASS triangle_tile_recovered: 29 passed
+   PASS signoff-top-recovered
+   SIGNOFF PASS curve_intersector_recovered: 31 passed
+           setup/func/SS 0.006026 ns, hold/func/FF 0.002653 ns
+   PASS project-checks
+
+All 19 own checks and their planted faults passed; flat timing gave
++9.3 ps of setup at SS and +2.7 ps of hold at FF in functional mode. The
+recovered top draws 330.5 mW on the workload at TT. ``make handoff
+HANDOFF_VARIANT=recovered`` then built the hand-off views in the same tree
+and read them back (Integration Notes). Release 1.1 is declared at
+b832655. Not met: the global-route overflow of 74 tracks (696), with its
+cause inside the router not found (section 6).
