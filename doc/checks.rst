@@ -675,3 +675,14 @@ logic, the top's port registers lay within -19.0 and +26.6 ps of their mean,
 and flat timing gave +2.4 ps of setup at SS and +1.7 ps of hold at FF in
 functional mode. The floorplan check counts the top's outline at the tile
 area that fixed it (52.0%) and reads 51.0% placed.
+
+Run make_signoff_06 (commit b832655) ran every check on the recovered
+layouts of release 1.1 as released (tile_layout_15 and top_layout_40 after
+recovery), and every check and every fault run passed. The Vt report gave
+SLVT 13.6% and RVT 61.2% in the tile and SLVT 7.3% and RVT 83.4% in the
+top's own logic, the clock report placed the top's port registers within
+-20.0 and +18.1 ps of their mean, and flat timing gave +9.3 ps of setup at
+SS and +2.7 ps of hold at FF in functional mode, with 516,138 cells and no
+unannotated net. Run make_signoff_05 had passed the same checks on the
+closed levels and the recovered tile and stopped at the recovered top's
+sign-off, so its own checks did not run.

@@ -108,3 +108,8 @@ make_signoff_05,2026-12-24,triangle_tile_recovered,signoff (release),9.9,0,5.3,0
 make_signoff_05,2026-12-24,curve_intersector_recovered,signoff (release),-0.2,,,696,,5961,35954,c9ff8fb,recovered top failed setup at SS by 0.24 ps (u_tile_14/hit_t[1] to bank 3 node_key_q[22]; 6.2 ps on the layout's extraction); run stopped; top recovery band raised to 10 ps
 ci_03,2026-12-24,both,CI,,,,,,,,c9ff8fb,.ci/run in a fresh clone with an empty HOME: 9 of 9 steps pass in 1104 s
 ci_04,2026-12-24,both,CI,,,,,,,,4764280,.ci/run in a fresh clone with an empty HOME: 9 of 9 steps pass in 1116 s
+make_signoff_06,2026-12-24,triangle_tile,signoff,27.7,0,5.3,0,0,4267,30010,b832655,make signoff RECOVERY_SIGNOFF_FLAGS=--release from a fresh clone (made at 170a7e7 and fast-forwarded to b832655 during the run; records and documents only); closed tile SIGNOFF PASS (28 checks)
+make_signoff_06,2026-12-24,curve_intersector,signoff,6.1,0,2.7,696,0,5961,35954,b832655,closed top SIGNOFF PASS (30 checks); IR 1.25% VDD and 1.30% VSS; workload power 337.5 mW
+make_signoff_06,2026-12-24,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,b832655,recovered tile SIGNOFF PASS with --release (29 checks)
+make_signoff_06,2026-12-24,curve_intersector_recovered,signoff (release),6.0,0,2.7,696,0,5961,35954,b832655,recovered top SIGNOFF PASS with --release (31 checks); IR 1.25% VDD and 1.27% VSS; workload power 330.5 mW; 19 of 19 own checks pass; flat +9.3 ps setup SS and +2.7 ps hold FF; release 1.1 declared
+handoff_1_1,2026-12-24,both,hand-off,,,,,,,,b832655,make handoff HANDOFF_VARIANT=recovered in the tree of make_signoff_06: stream and model checks pass and every view reads back; make handoff-faults fails each planted fault
