@@ -322,7 +322,7 @@ Three changes after make_signoff_04 were reviewed with the requirements and
 the changes themselves: the SRAM grid's halo cut to 0.5 um above and below,
 no setup margin in the
 repair after global route, and the recovery's rule for an endpoint that
-fell with no move on its path. The reviewer read the layout, sign-off and
+fell with no move on its path. The review read the layout, sign-off and
 recovery outputs of top_layout_40 and the SRAM's LEF and Liberty, and
 recomputed the setup gaps of top_layout_39 by endpoint group. The faults
 found are listed below. The review found no short or spacing fault at the
