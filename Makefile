@@ -7,6 +7,7 @@ include tools/checks.mk
 include tools/sim.mk
 include tools/recovery.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 TILE := $(FLOW_BUILD)/triangle_tile
 TOP  := $(FLOW_BUILD)/curve_intersector
@@ -123,12 +124,13 @@ project-checks: $(TILE)/placed.def $(TOP)/placed.def
 	done; \
 	exit $$status
 
-# The closed levels are judged first, then the recovered ones, which the
-# hand-off takes.
+# The closed levels are judged first, then the recovered ones, then the top
+# after the hit counter ECO, which release 1.2 hands off.
 signoff:
 	mkdir -p $(SIGNOFF_OUT) build/checks
 	status=0; \
-	for step in signoff-tile signoff-top signoff-tile-recovered signoff-top-recovered project-checks; do \
+	for step in signoff-tile signoff-top signoff-tile-recovered signoff-top-recovered project-checks \
+	            signoff-top-eco project-checks-eco; do \
 	  if $(MAKE) --no-print-directory $$step > build/checks/$$step.make.log 2>&1; \
 	  then echo "PASS $$step"; else echo "FAIL $$step"; status=1; fi; \
 	  tail -3 build/checks/$$step.make.log; \
