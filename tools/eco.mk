@@ -5,7 +5,7 @@
 include eco/settings.mk
 
 .PHONY: eco-source synth-eco eco-top eco-equivalence eco-changes eco-tile-views eco-frozen eco-frozen-check \
-        signoff-top-eco project-checks-eco
+        signoff-top-eco project-checks-eco eco-faults picture-eco
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
@@ -136,14 +136,15 @@ eco-top: $(ECO_RESULTS)/6_final.gds
 # level below.
 ECO_EQ_DIR := $(shell readlink -f build)/flow/curve_intersector_eco/eqcheck
 
-$(ECO_EQ_DIR)/pass: $(ECO_RESULTS)/6_final.odb $(ECO_SOURCE)/rtl.applied
-	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+# $(1) folder, $(2) netlist
+define eco_eqcheck
+	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTHESIS) ref --top curve_intersector --lib "$(SLOW_LIBS) $(LIB_DIR)/$(SRAM).lib" --blackbox triangle_tile \
-	  --remove-port scan_out -o $(ECO_EQ_DIR)/in/ref.v $(ECO_RTL) \
-	  > $(ECO_EQ_DIR)/ref.log 2>&1 || (tail $(ECO_EQ_DIR)/ref.log; false)
+	  --remove-port scan_out -o $(1)/in/ref.v $(ECO_RTL) \
+	  > $(1)/ref.log 2>&1 || (tail $(1)/ref.log; false)
 	sed -e 's/^\( *\)output \[71:0\] scan_out;/\1wire [71:0] scan_out;/' \
 	  -e 's/^\( *\)scan_in,$$/\1scan_in/' -e '/^ *scan_out);$$/s/scan_out//' \
-	  $(ECO_RESULTS)/6_final.v > $(ECO_EQ_DIR)/in/net.v
+	  $(2) > $(1)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -159,9 +160,14 @@ $(ECO_EQ_DIR)/pass: $(ECO_RESULTS)/6_final.odb $(ECO_SOURCE)/rtl.applied
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']" \
 	  "budget_wall_s: 3600" \
-	  "report_json: report.json" > $(ECO_EQ_DIR)/job.yaml
-	cd $(ECO_EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; false)
-	tail -3 $(ECO_EQ_DIR)/eqcheck.log
+	  "report_json: report.json" > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; echo "exit status $$?" >> eqcheck.log
+	tail -3 $(1)/eqcheck.log
+endef
+
+$(ECO_EQ_DIR)/pass: $(ECO_RESULTS)/6_final.odb $(ECO_SOURCE)/rtl.applied
+	$(call eco_eqcheck,$(ECO_EQ_DIR),$(ECO_RESULTS)/6_final.v)
+	grep -q "^exit status 0$$" $(ECO_EQ_DIR)/eqcheck.log
 	touch $@
 
 eco-equivalence: $(ECO_EQ_DIR)/pass
@@ -173,8 +179,9 @@ ECO_FROZEN := signoff/curve_intersector_eco.frozen.toml
 eco-frozen: $(ECO_RESULTS)/eco.odb
 	$(PYTHON) scripts/eco_frozen.py --changes $(ECO_RESULTS)/changes.tsv --points $(ECO_RESULTS)/points.txt --out $(ECO_FROZEN)
 
-eco-frozen-check: $(ECO_RESULTS)/eco.odb
-	$(PYTHON) scripts/eco_frozen.py --changes $(ECO_RESULTS)/changes.tsv --points $(ECO_RESULTS)/points.txt --out $(ECO_FROZEN) --check
+eco-frozen-check: $(ECO_RESULTS)/6_final.odb
+	$(PYTHON) scripts/eco_frozen.py --changes $(ECO_RESULTS)/changes.tsv --points $(ECO_RESULTS)/points.txt --out $(ECO_FROZEN) \
+	  --start $(TOP_RECOVERED)/6_final.def --eco $(ECO_RESULTS)/6_final.def --check
 
 # Instances and nets that the ECO changed, against the recovered top
 eco-changes: $(ECO_RESULTS)/6_final.odb
@@ -213,7 +220,7 @@ ECO_CHECKS := CHECKS=$(CURDIR)/build/checks/eco VT_RECOVERED=1 \
               FLAT_TOP_OUT=$(CURDIR)/build/signoff/curve_intersector_eco \
               TILE_VIEWS=$(TILE_RECOVERED_VIEWS)
 
-ECO_PROJECT_CHECKS := $(PROJECT_CHECKS) eco-equivalence eco-changes eco-tile-views eco-frozen-check
+ECO_PROJECT_CHECKS := $(PROJECT_CHECKS) eco-equivalence eco-changes eco-tile-views eco-frozen-check eco-faults
 
 project-checks-eco: $(FLOW_BUILD)/triangle_tile/placed.def $(FLOW_BUILD)/curve_intersector/placed.def
 	mkdir -p build/checks/eco
@@ -231,7 +238,8 @@ ECO_BASE_COMMIT := b832655
 FROZEN_SOURCES  := rtl tb model constraints flow designs/curve_intersector.json designs/triangle_tile.json \
                    signoff/curve_intersector.toml signoff/curve_intersector_recovered.toml \
                    signoff/triangle_tile.toml signoff/triangle_tile_recovered.toml \
-                   tools/flow.mk tools/recovery.mk tools/synth.tcl tools/route_repair.tcl tools/layout_parts.tcl \
+                   tools/flow.mk tools/recovery.mk tools/checks.mk tools/sim.mk tools/synth.tcl \
+                   tools/route_repair.tcl tools/layout_parts.tcl \
                    tools/congestion_report.tcl tools/signoff_timer.tcl tools/flat_link.tcl \
                    scripts/leakage_table.py scripts/physical.py scripts/flat_reference.tcl
 
@@ -239,7 +247,57 @@ eco-tile-views:
 	mkdir -p build/checks/eco
 	git diff --exit-code --stat $(ECO_BASE_COMMIT) -- $(FROZEN_SOURCES) > build/checks/eco/frozen_sources.log 2>&1 \
 	  || (echo "frozen sources differ from $(ECO_BASE_COMMIT):"; cat build/checks/eco/frozen_sources.log; false)
+	test -z "$$(git status --porcelain --untracked-files=all -- $(FROZEN_SOURCES))" \
+	  || (echo "files beside the frozen sources:"; git status --porcelain --untracked-files=all -- $(FROZEN_SOURCES); false)
 	echo "frozen sources equal $(ECO_BASE_COMMIT)"
 	$(PYTHON) scripts/eco_tile_views.py --tile build/signoff/triangle_tile_recovered/report.json \
 	  --top build/signoff/curve_intersector_recovered/report.json \
 	  --eco build/signoff/curve_intersector_eco/report.json --views $(TILE_RECOVERED_VIEW_FILES)
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+# Each of the ECO's own checks runs once on a bad input, which it must fail:
+# one base cell moved, a tile abstract of another checksum, a frozen
+# list short of one cell, a changed point outside the allowed units, and a
+# copied gate of another function.
+ECO_FAULTS := $(shell readlink -f build)/checks/eco/faults
+
+eco-faults: $(ECO_RESULTS)/6_final.odb
+	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+	$(PYTHON) tests/faults/eco_faults.py moved_def --source $(ECO_RESULTS)/6_final.def --out $(ECO_FAULTS)/moved.def
+	! $(PYTHON) scripts/eco_changes.py --start $(TOP_RECOVERED)/6_final.def --eco $(ECO_FAULTS)/moved.def \
+	  --changes $(ECO_RESULTS)/changes.tsv --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) \
+	  --report $(ECO_FAULTS)/changes.txt > $(ECO_FAULTS)/changes.log 2>&1
+	grep -E "^violation: .* outside the change kept .* under 100.0 %" $(ECO_FAULTS)/changes.log
+	$(PYTHON) tests/faults/eco_faults.py changed_report --source build/signoff/curve_intersector_eco/report.json \
+	  --out $(ECO_FAULTS)/report.json
+	! $(PYTHON) scripts/eco_tile_views.py --tile build/signoff/triangle_tile_recovered/report.json \
+	  --top build/signoff/curve_intersector_recovered/report.json --eco $(ECO_FAULTS)/report.json \
+	  --views $(TILE_RECOVERED_VIEW_FILES) > $(ECO_FAULTS)/views.log 2>&1
+	grep -E "^violation: the ECO'd top's sign-off read .*triangle_tile.lef" $(ECO_FAULTS)/views.log
+	$(PYTHON) tests/faults/eco_faults.py short_list --source $(ECO_FROZEN) --out $(ECO_FAULTS)/frozen.toml
+	! $(PYTHON) scripts/eco_frozen.py --changes $(ECO_RESULTS)/changes.tsv --points $(ECO_RESULTS)/points.txt \
+	  --out $(ECO_FAULTS)/frozen.toml --check > $(ECO_FAULTS)/frozen.log 2>&1
+	grep -E "^violation: .* differs" $(ECO_FAULTS)/frozen.log
+	! $(PYTHON) scripts/eco_cones.py --old $(TOP_RESULTS)/1_2_yosys.v --new $(ECO_SYNTH)/netlist.v \
+	  --macro-lef $(ECO_MACRO_LEFS) --liberty $(SLOW_LIBS) --allowed u_control. --beside $(ECO_BESIDE) \
+	  --edits $(ECO_FAULTS)/edits.tcl --report $(ECO_FAULTS)/points.txt > $(ECO_FAULTS)/cones.log 2>&1
+	grep -E "changed points lie outside" $(ECO_FAULTS)/cones.log
+	$(PYTHON) tests/faults/eco_faults.py changed_gate --source $(ECO_RESULTS)/6_final.v --out $(ECO_FAULTS)/gate.v
+	$(call eco_eqcheck,$(ECO_FAULTS)/eqcheck,$(ECO_FAULTS)/gate.v)
+	grep -q "^exit status 1$$" $(ECO_FAULTS)/eqcheck/eqcheck.log
+	echo "eco faults: every check failed on its bad input"
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# The placed cells of the ECO'd top, with the added cells in red and the
+# places of the removed ones in yellow
+$(FLOW_BUILD)/curve_intersector/eco.png: $(ECO_RESULTS)/6_final.odb scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --start $(TOP_RECOVERED)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	  --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) --out $(FLOW_BUILD)/curve_intersector/eco.ppm
+	convert $(FLOW_BUILD)/curve_intersector/eco.ppm -resize 50% -colors 16 $@
+	ls -l $@
+
+picture-eco: $(FLOW_BUILD)/curve_intersector/eco.png
