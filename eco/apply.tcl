@@ -57,18 +57,16 @@ foreach name $held {
     if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
 }
 
-# Nets that join base cells alone are held too, so that repair buffers only
-# nets that reach the new cells
-set added [dict create]
-foreach name $eco::added_cells { dict set added $name 1 }
+# Every net of the base is held too, those that new cells read through a
+# tap or a scan input included, so that repair buffers only the ECO's own
+# nets. With the tapped nets free, repair put buffers between the base's
+# drivers and loads and took res_ready to res_data from 11.5 to -1.1 ps.
+set new_nets [dict create]
+foreach name $eco::added_nets { dict set new_nets $name 1 }
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} continue
-    set reached 0
-    foreach iterm [$net getITerms] {
-        if {[dict exists $added [[$iterm getInst] getName]]} { set reached 1; break }
-    }
-    if {$reached} continue
+    if {[dict exists $new_nets [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held_nets [$net getName]
 }

@@ -35,8 +35,24 @@ step() {
 # ------------------------------------------------------------------------------
 step function-tile signoff run signoff/triangle_tile.toml -j "$THREADS" \
   --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-tile"
-step function-top signoff run signoff/curve_intersector.toml -j "$THREADS" \
-  --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-top"
+
+# The top as released in 1.1 and after the hit counter ECO, on the patched
+# copy of its sources, side by side on half the threads each
+HALF=$(( (THREADS + 1) / 2 ))
+function_tops() {
+  signoff run signoff/curve_intersector.toml -j "$HALF" \
+    --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-top" > "$LOGS/signoff-top.log" 2>&1 &
+  local top=$!
+  (make eco-source && signoff run signoff/curve_intersector_eco.toml -j "$HALF" \
+    --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-eco") > "$LOGS/signoff-eco.log" 2>&1 &
+  local eco=$!
+  local status=0
+  wait $top || status=1
+  wait $eco || status=1
+  tail -4 "$LOGS/signoff-top.log" "$LOGS/signoff-eco.log"
+  return $status
+}
+step function-tops function_tops
 
 # ------------------------------------------------------------------------------
 # Tile through placement, its checks and its equivalence

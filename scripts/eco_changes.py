@@ -8,8 +8,10 @@ Counts the instances added, removed, moved and changed in master, and the
 nets whose connections or wires differ. The change's fan-in and fan-out are
 the drivers of every net that an added or rewired cell reads and the loads
 of every net that it drives, in either layout. Of the top's own instances
-outside them (fill, taps and macros aside), at least --keep percent must
-keep their place and master.
+outside them (fill, taps and macros aside), at least --keep percent (all,
+by default) must keep their place and master, and every net that joins
+unchanged base cells alone must keep its pins. The wires of such nets may
+move, since the router reroutes neighbours, and are counted.
 """
 
 import argparse
@@ -90,7 +92,7 @@ def main():
     parser.add_argument("--eco", required=True, help="DEF of the layout after the ECO")
     parser.add_argument("--changes", required=True, help="the ECO stage's list of added cells and rewired pins")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for pin directions")
-    parser.add_argument("--keep", type=float, default=99.0, help="percent of own instances outside the change that must stay")
+    parser.add_argument("--keep", type=float, default=100.0, help="percent of own instances outside the change that must stay")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -136,6 +138,17 @@ def main():
     outside_changed = [n for n in outside if start_cells[n] != eco_cells[n]]
     share = 100.0 * (len(outside) - len(outside_changed)) / len(outside)
 
+    # A net of the base whose pins are all unchanged base cells keeps them
+    rewired_nets = []
+    for name, (pins, _) in start_nets.items():
+        if name not in eco_nets:
+            continue
+        members = [inst for inst, _ in pins if inst != "PIN"]
+        if any(inst in changed or inst in neighbours or inst not in start_cells for inst in members):
+            continue
+        if sorted(pins) != sorted(eco_nets[name][0]):
+            rewired_nets.append(name)
+
     new_nets = [n for n in eco_nets if n not in start_nets]
     gone_nets = [n for n in start_nets if n not in eco_nets]
     rerouted = [n for n in eco_nets if n in start_nets and eco_nets[n][1] != start_nets[n][1]]
@@ -150,18 +163,28 @@ def main():
         f"instances in the change's fan-in and fan-out\t{len(neighbours)}",
         f"own instances outside it\t{len(outside)}",
         f"of those moved or changed in master\t{len(outside_changed)}",
-        f"share kept outside the change\t{share:.2f} %",
+        f"share kept outside the change\t{share:.3f} %",
         f"nets added\t{len(new_nets)}",
         f"nets removed\t{len(gone_nets)}",
         f"nets routed again or reconnected\t{len(rerouted)}",
+        f"base nets of unchanged cells with other pins\t{len(rewired_nets)}",
     ]
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
         for name in outside_changed:
             out.write(f"outside changed\t{name}\t{start_cells[name]}\t{eco_cells[name]}\n")
+        for name in rewired_nets:
+            out.write(f"net with other pins\t{name}\n")
     print("\n".join(lines))
+    failed = False
     if share < args.keep:
-        print(f"violation: {share:.2f} % of own instances outside the change kept, under {args.keep} %")
+        print(f"violation: {len(outside) - len(outside_changed)} of {len(outside)} own instances outside the change "
+              f"kept ({share:.3f} %), under {args.keep} %")
+        failed = True
+    if rewired_nets:
+        print(f"violation: {len(rewired_nets)} nets of unchanged base cells have other pins, such as {rewired_nets[:3]}")
+        failed = True
+    if failed:
         sys.exit(1)
     print("eco changes passed")
 
