@@ -5,7 +5,7 @@
 include eco/settings.mk
 
 .PHONY: eco-source synth-eco eco-top eco-equivalence eco-changes eco-tile-views eco-frozen eco-frozen-check \
-        signoff-top-eco project-checks-eco eco-faults picture-eco
+        signoff-top-eco project-checks-eco eco-wrap eco-faults picture-eco handoff-eco handoff-faults-eco
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
@@ -220,7 +220,7 @@ ECO_CHECKS := CHECKS=$(CURDIR)/build/checks/eco VT_RECOVERED=1 \
               FLAT_TOP_OUT=$(CURDIR)/build/signoff/curve_intersector_eco \
               TILE_VIEWS=$(TILE_RECOVERED_VIEWS)
 
-ECO_PROJECT_CHECKS := $(PROJECT_CHECKS) eco-equivalence eco-changes eco-tile-views eco-frozen-check eco-faults
+ECO_PROJECT_CHECKS := $(PROJECT_CHECKS) eco-equivalence eco-changes eco-tile-views eco-frozen-check eco-wrap eco-faults
 
 project-checks-eco: $(FLOW_BUILD)/triangle_tile/placed.def $(FLOW_BUILD)/curve_intersector/placed.def
 	mkdir -p build/checks/eco
@@ -254,13 +254,27 @@ eco-tile-views:
 	  --top build/signoff/curve_intersector_recovered/report.json \
 	  --eco build/signoff/curve_intersector_eco/report.json --views $(TILE_RECOVERED_VIEW_FILES)
 
+# The counter's wrap from 0xFFFFFFFF, which no run of the sign-off bench can
+# reach: a test of control alone, outside that bench, from a loaded state
+ECO_WRAP_CELLS := -v $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+eco_wrap_run    = cd $(1) && $(SIM_TIMEOUT) $(SIMULATOR) sim $(CURDIR)/$(ECO_SOURCE)/rtl/sync_bit.sv \
+                    $(CURDIR)/$(ECO_SOURCE)/rtl/clock_gate.sv $(2) $(ECO_WRAP_CELLS) $(CURDIR)/eco/control_wrap_tb.sv \
+                    --top control_wrap_tb --seed $(SIM_SEED) > sim.log 2>&1
+
+eco-wrap: $(ECO_SOURCE)/rtl.applied
+	rm -rf build/checks/eco/wrap && mkdir -p build/checks/eco/wrap
+	$(call eco_wrap_run,build/checks/eco/wrap,$(CURDIR)/$(ECO_SOURCE)/rtl/control.sv) \
+	  || (tail -20 build/checks/eco/wrap/sim.log; false)
+	grep -q "^CONTROL WRAP PASS" build/checks/eco/wrap/sim.log
+	tail -1 build/checks/eco/wrap/sim.log
+
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 # Each of the ECO's own checks runs once on a bad input, which it must fail:
 # one base cell moved, a tile abstract of another checksum, a frozen
-# list short of one cell, a changed point outside the allowed units, and a
-# copied gate of another function.
+# list short of one cell, a changed point outside the allowed units, a
+# copied gate of another function, and a counter that saturates.
 ECO_FAULTS := $(shell readlink -f build)/checks/eco/faults
 
 eco-faults: $(ECO_RESULTS)/6_final.odb
@@ -287,6 +301,11 @@ eco-faults: $(ECO_RESULTS)/6_final.odb
 	$(PYTHON) tests/faults/eco_faults.py changed_gate --source $(ECO_RESULTS)/6_final.v --out $(ECO_FAULTS)/gate.v
 	$(call eco_eqcheck,$(ECO_FAULTS)/eqcheck,$(ECO_FAULTS)/gate.v)
 	grep -q "^exit status 1$$" $(ECO_FAULTS)/eqcheck/eqcheck.log
+	mkdir -p $(ECO_FAULTS)/wrap/rtl
+	cp $(ECO_SOURCE)/rtl/control.sv $(ECO_FAULTS)/wrap/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_FAULTS)/wrap < eco/control_wrap_fault.patch
+	! $(call eco_wrap_run,$(ECO_FAULTS)/wrap,$(ECO_FAULTS)/wrap/rtl/control.sv)
+	grep -q "^CONTROL WRAP FAIL" $(ECO_FAULTS)/wrap/sim.log
 	echo "eco faults: every check failed on its bad input"
 
 # ------------------------------------------------------------------------------
@@ -301,3 +320,16 @@ $(FLOW_BUILD)/curve_intersector/eco.png: $(ECO_RESULTS)/6_final.odb scripts/eco_
 	ls -l $@
 
 picture-eco: $(FLOW_BUILD)/curve_intersector/eco.png
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+# The ECO'd top with the recovered tile, whose views and sign-off it read
+ECO_HANDOFF := HANDOFF_VARIANT=eco HANDOFF_TILE_RESULTS=$(TILE_RECOVERED) HANDOFF_TILE_VIEWS=$(TILE_RECOVERED_VIEWS) \
+               HANDOFF_TILE_SIGNOFF=$(CURDIR)/build/signoff/triangle_tile_recovered
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+handoff-faults-eco:
+	$(MAKE) --no-print-directory handoff-faults $(ECO_HANDOFF)
