@@ -5,7 +5,7 @@
 include eco/settings.mk
 
 .PHONY: eco-source synth-eco eco-top eco-equivalence eco-changes eco-tile-views eco-frozen eco-frozen-check \
-        signoff-top-eco project-checks-eco eco-wrap eco-faults picture-eco handoff-eco handoff-faults-eco
+        signoff-top-eco project-checks-eco eco-wrap eco-xcheck-fault eco-faults picture-eco handoff-eco handoff-faults-eco
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
@@ -220,7 +220,19 @@ ECO_CHECKS := CHECKS=$(CURDIR)/build/checks/eco VT_RECOVERED=1 \
               FLAT_TOP_OUT=$(CURDIR)/build/signoff/curve_intersector_eco \
               TILE_VIEWS=$(TILE_RECOVERED_VIEWS)
 
-ECO_PROJECT_CHECKS := $(PROJECT_CHECKS) eco-equivalence eco-changes eco-tile-views eco-frozen-check eco-wrap eco-faults
+# The four-state fault of release 1.1 names the frozen RTL's folder, so the
+# ECO's checks take it on the patched copy.
+ECO_XCHECK_FAULT := $(CURDIR)/build/checks/eco/xcheck_fault_eco
+ECO_XCHECK_RTL   := $(notdir $(filter %_pkg.sv,$(ECO_RTL)) $(filter-out %_pkg.sv,$(ECO_RTL)))
+
+eco-xcheck-fault: $(ECO_SOURCE)/rtl.applied
+	rm -rf $(ECO_XCHECK_FAULT) && mkdir -p $(ECO_XCHECK_FAULT)
+	$(PYTHON) tests/faults/remove_reset.py --rtl $(ECO_SOURCE)/rtl --work $(ECO_XCHECK_FAULT)/rtl
+	! $(call xcheck_run,$(ECO_XCHECK_FAULT),$(addprefix $(ECO_XCHECK_FAULT)/rtl/,$(ECO_XCHECK_RTL)))
+	grep -m 3 -E "^violation: res_valid is [xz]" $(ECO_XCHECK_FAULT)/sim.log
+	grep -q "xcheck FAILED" $(ECO_XCHECK_FAULT)/sim.log
+
+ECO_PROJECT_CHECKS := $(filter-out xcheck-top-fault,$(PROJECT_CHECKS)) eco-xcheck-fault eco-equivalence eco-changes eco-tile-views eco-frozen-check eco-wrap eco-faults
 
 project-checks-eco: $(FLOW_BUILD)/triangle_tile/placed.def $(FLOW_BUILD)/curve_intersector/placed.def
 	mkdir -p build/checks/eco
