@@ -20,8 +20,17 @@ namespace eval eco {
 
 proc eco_block {} { return [ord::get_db_block] }
 
+# The database keeps the brackets of a register's name escaped, as it read
+# them from the netlist. A new register takes the same form, or the DEF
+# writes its brackets as a bus index and the extracted wires miss its pins.
+proc eco_db_name {name} {
+    if {[string first "\\\[" $name] >= 0} { return $name }
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_find_inst {name} {
     set inst [[eco_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[eco_block] findInst [eco_db_name $name]] }
     if {$inst eq "NULL"} { error "ECO: no instance $name" }
     return $inst
 }
@@ -111,9 +120,9 @@ proc eco_port_net {name} {
 proc eco_cell {name master} {
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} { error "ECO: no master $master" }
-    set inst [odb::dbInst_create [eco_block] $cell $name]
+    set inst [odb::dbInst_create [eco_block] $cell [eco_db_name $name]]
     if {$inst eq "NULL"} { error "ECO: could not create $name" }
-    lappend eco::added_cells $name
+    lappend eco::added_cells [eco_db_name $name]
     return $inst
 }
 

@@ -63,7 +63,7 @@ def main():
     for line in open(args.changes):
         fields = line.rstrip("\n").split("\t")
         if fields[0] == "removed":
-            removed.append(fields[1])
+            removed.append(fields[1].replace("\\", ""))
         elif fields[0] == "added" and fields[1].startswith("eco_clkbuf_"):
             added.add("eco_clkbuf_*")
     if not added or not removed:

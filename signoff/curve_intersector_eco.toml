@@ -196,3 +196,18 @@ max = 37500
 [[goal]]
 figure = "power_mw"
 max = 362.9
+
+# The ECO's own bounds: no base cell moves, and at most 1% of release 1.1's
+# 35,954 own cells change master (none does by the ECO's rules). Its added
+# cells stay under 1,300 (1,205 measured, 81 of them registers).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 359
+
+[[goal]]
+figure = "cells_added"
+max = 1300
