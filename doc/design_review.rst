@@ -394,3 +394,210 @@ macro instead was tried (top_layout_41): overflow stayed at 26 tracks, but
 that placement's hold repair after global route took 2,958 hold buffers and
 the top came to 39,222 cells. The longer straps stand, and the overflow
 target is listed as missed (Specification, Power and Vt).
+
+8. Review of the Hit Counter ECO (Release 1.2)
+==============================================
+
+The plan of release 1.2 was reviewed with the requirements, the interface,
+the Specification's clock, scan, hold and Vt sections, the control,
+register and result-queue RTL and the record of release 1.1, before any
+work on it. Five faults were shown, and the plan was fixed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The bench lists 0x01C among the unmapped addresses and reads
+       ``ID`` as 0x43495501, so with ``HIT_COUNT`` mapped the APB run and
+       the reset runs fail on the RTL and on every netlist.
+     - high
+     - The bench patch changes the map where the bench holds it: the
+       unmapped case moves to a free word, 0x01C is mapped and read-only,
+       ``ID`` is 0x43495502. Every other test stays.
+     - The APB run on the patched RTL and the ECO'd netlist, and a mutant
+       that leaves select 3 on the fill counter
+   * - The bench holds twelve runs, all used, and never reaches inside the
+       design; a deposit names an RTL register that the netlist holds under
+       another name, so the wrap from 0xFFFFFFFF cannot be shown there.
+     - high
+     - The new tests are folded into the existing runs, and the wrap is
+       shown by a test of ``control`` alone outside the sign-off bench.
+     - The function check on the patched RTL and the ECO'd netlist, the
+       test of ``control`` alone, and the mutant list of ``control``
+   * - Changing ``rtl/`` in place fails the equivalence and the APB run of
+       release 1.1's two top configurations, and a base rebuilt from the
+       history cannot be built from an export.
+     - high
+     - ``rtl/``, ``tb/``, ``model/``, the constraints and the flow stay at
+       release 1.1; the changes are patches that make applies to a copy,
+       and the ECO has its own configuration and goals.
+     - make signoff, judging release 1.1's configurations and the ECO's,
+       and the check that those sources equal release 1.1's
+   * - Release 1.1's tile views were never committed, so a checksum of the
+       tile against release 1.1 compares two builds or nothing.
+     - medium
+     - No tile source changes, and within one run the ECO'd top reads the
+       tile views that the recovered tile's sign-off judged.
+     - The source check and the view checksums of the ECO's checks
+   * - The record check compares a run's figures with the committed table,
+       which has no row for the ECO'd top, so a row recorded in the release
+       clone lands only in a later commit.
+     - medium
+     - The row is recorded in a run on the same design files and committed
+       before the release clone is made.
+     - The release run
+
+The change itself was reviewed twice. The first review read the RTL patch,
+the ECO stage and a run of it (eco_layout_18), timed copies of that layout
+with the functional constraints as sign-off does, and ran the clock report
+on it. It found the RTL's function right in every case that it simulated
+(200,000 cycles against a counting model, bypass and FIFO paths, res_ready
+held low, any-hit end records, 1,743 samples on hit edges, each reset
+alone, the wrap), and the faults below in the layout, the method and the
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The counter registers sat on the clock leaves of ``res_valid`` and
+       ``res_data[61]`` (21 and 22 sinks, 16 more each), which moved
+       ``res_valid``'s clock from 479.6 to 517.7 ps, and the port registers
+       spread to +48.9 ps against 45 ps.
+     - high
+     - The counter moved to the control logic behind a registered hit
+       pulse (Specification, Hit Counter ECO), and every new register takes
+       a leaf buffer of the ECO's own on its neighbour's parent net.
+     - The clock report of the ECO'd top, and sign-off's clock check
+   * - Repair put four buffers behind ``res_ready``'s port buffer, and
+       ``res_ready`` to ``taken_q[4]`` fell to -3.1 ps, which the stage's
+       own timing did not see, having read the constraints before the
+       edits moved the port registers' mean arrival.
+     - high
+     - ``res_ready`` now loads one register, and the constraints are read
+       again after the edits.
+     - Sign-off slack of the ECO'd top
+   * - make signoff ran neither the ECO's sign-off nor its checks, and
+       1,607 points of more than 24 leaves were judged unchanged on random
+       patterns with no proof behind them.
+     - high
+     - make signoff runs both, and the checks include the equivalence
+       proof of the ECO'd netlist against the patched RTL.
+     - make signoff
+   * - The frozen check's except list lacked the 207 cells that the sweep
+       removed, so its placement item fails.
+     - medium
+     - The list is generated from the stage's changes, committed, and held
+       to each new build by a check.
+     - Sign-off's frozen check and the list check
+   * - Holding the base cells left their nets free: 183 cells went onto
+       nets of the base alone, 89 of them hold buffers for misses that the
+       layout's timing reads and sign-off does not.
+     - medium
+     - Every net that joins base cells alone is held too.
+     - The change counts of the ECO
+   * - The chains' balance of Specification 7.3 no longer holds (chain 69
+       grew by 33), chains change polarity, and the scan check takes its
+       expected lengths from the same DEF.
+     - medium
+     - Specification 7.3 states that the balance holds for release 1.1's
+       stitching only; the integration notes list the new lengths and
+       polarities. The scan check still shifts every chain end to end.
+     - The scan shift check and the integration notes
+   * - The interface gave ``ID`` as 0x43495501, had no 0x01C row, spoke
+       of three counters and did not say how ``HIT_COUNT`` and
+       ``RESULT_COUNT`` differ at one sample edge.
+     - medium
+     - The registers table, the counter text and the sample rule were
+       updated.
+     - The interface
+   * - The finish step cleared dont_touch on every cell, and 32 clock feed
+       buffers of the base had it.
+     - low
+     - Only the cells and nets that the stage held are released.
+     - The ECO stage's list of held objects
+   * - A rebuilt base is not tied to release 1.1: only the tile's sources
+       were compared with it, while the recovered top also depends on the
+       recovery's scripts.
+     - low
+     - The check covers every source of the frozen design.
+     - The source check of the ECO
+
+The second review read the final form: the registered hit pulse with its
+two counters, the ECO's clock leaf buffers, hold cells and taps, and the
+checks. It simulated the result queue and control together for 400,000
+cycles, with 44,479 reads, 19,785 of them sampled on a hit edge, resets
+with a pulse pending and on a transfer edge, and both counters wrapping;
+every sampled value equalled the hits transferred before its edge, and the
+counter read never changed while the acknowledge was high. It measured the
+new registers 6.5 to 24.2 ps ahead of their neighbours, with at least
+23.4 ps of hold into them and 35.9 ps on the hops out of them at FF, and
+the port registers within -20.6 / +18.6 ps. The faults found are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A tap left its base net free, and repair put 16 buffers between
+       base drivers and loads: ``res_ready`` to ``res_data[97]`` fell from
+       11.5 to -1.1 ps, and ``idle`` from 12.4 to 3.8 ps.
+     - medium
+     - Every net of the base is held, tapped nets included, so repair
+       buffers only the ECO's own nets.
+     - Sign-off slack of the ECO'd top, and the change check's rule on
+       base nets
+   * - Held nets are still rerouted: 1,022 nets of unchanged base cells got
+       new wires, and a ray constant path fell from 21.2 to 7.9 ps.
+     - medium
+     - None in the router. The Specification says so, the change count
+       lists such nets, and sign-off's extraction times them.
+     - Sign-off slack of the ECO'd top
+   * - Each ECO leaf buffer loads its parent clock net, so base registers
+       below it arrive 1 to 4 ps later, against the Specification's claim
+       that the base's arrivals stay.
+     - low
+     - Specification corrected.
+     - Sign-off's clock and slack checks
+   * - The change check passed 340 base cells moved to SLVT (99.06%) and
+       two base buffers with swapped inputs.
+     - medium
+     - It asks for every base instance outside the change's fan-in and
+       fan-out unchanged, and every net of unchanged base cells to keep its
+       pins; its fault is one moved base cell.
+     - The change check and its fault
+   * - The frozen-source check passed an untracked RTL file, which the
+       RTL wildcard would read, and did not cover the check and simulation
+       rules.
+     - low
+     - Untracked files under the frozen sources fail it, and those rules
+       are in its list.
+     - The source check
+   * - The frozen list check read only the stage's own lists, so a live
+       cell listed as removed passed.
+     - low
+     - It also compares the removed cells with those that the two layouts
+       show gone.
+     - The frozen list check
+   * - The Specification gave the chains' growth as up to 32 (chain 69
+       grew by 66), and the integration notes gave no lengths.
+     - low
+     - Both corrected; the integration notes list each changed chain.
+     - The scan shift check
+   * - There was no hand-off of the ECO'd top.
+     - low
+     - ``make handoff-eco`` takes the ECO'd top with the recovered tile's
+       views and sign-off.
+     - The hand-off of release 1.2

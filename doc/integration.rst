@@ -485,6 +485,31 @@ In shift mode the tester has 2.0 ns of the period at ``scan_in`` and
 ``scan_out``. In functional mode the chains carry no data, and the
 constraints leave the tester 50 ps at those ports.
 
+Release 1.2 adds 81 flip-flops to the top's chains (section 9). The chains
+that change are listed below, with their length and whether the value
+leaves a chain inverted. Test patterns of these chains must be written
+anew for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - Release 1.1
+     - Release 1.2
+   * - 64
+     - 1,261, inverted
+     - 1,263, inverted
+   * - 65
+     - 1,262, not inverted
+     - 1,274, not inverted
+   * - 66
+     - 1,262, not inverted
+     - 1,263, inverted
+   * - 69
+     - 1,262, not inverted
+     - 1,328, not inverted
+
 8. SRAM Paths
 =============
 
@@ -495,3 +520,16 @@ the tiles' vertex group) therefore rests on that view, and its slack at
 SS and FF is an estimate. The chip must time these paths again with the
 SRAM's real views at every corner, and the SRAM must meet the hold of its
 inputs (about 50 ps) with the clock skew of section 5.2.
+
+9. Release 1.2
+==============
+
+Release 1.2 adds the read-only register ``HIT_COUNT`` at 0x01C, which
+counts the results transferred on the result port that carry a hit, and
+``ID`` reads 0x43495502, whose low byte is the version. In release 1.1
+``ID`` reads 0x43495501 and an access to 0x01C ends with ``apb_pslverr``
+as an unmapped address. Ports, timing budgets, outline, pins and the tile
+are those of release 1.1 (Interface, Registers). The change was made as an
+ECO on release 1.1's routed top (Specification, Hit Counter ECO), so the
+top's views change and the tile's do not. The top's chains change as
+section 7 lists.

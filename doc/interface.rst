@@ -445,8 +445,8 @@ The registers are listed below.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43495501
-     - Block identifier and version
+     - 0x43495502
+     - Block identifier, with the version in bits 7:0
    * - 0x004
      - ``CTRL``
      - RW
@@ -475,6 +475,13 @@ The registers are listed below.
      - RO
      - 0
      - Fills accepted, modulo 2^32 (``clk`` domain)
+   * - 0x01C
+     - ``HIT_COUNT``
+     - RO
+     - 0
+     - Results transferred on the result port that carry a hit, modulo 2^32
+       (``clk`` domain). A nearest-hit job's hit and each hit record of an
+       any-hit job count. A miss and an end record do not.
 
 ``STATUS`` bits 0 and 1 are synchronized from the ``clk`` domain and lag it by
 up to three ``pclk`` cycles. ``STATUS`` reads 0x4 while the compute domain is
@@ -485,10 +492,20 @@ other domain. The counters are reset by ``rst_n`` only. Setting
 completion. A job whose transfer is already under way is not affected.
 
 A counter value is sampled in the ``clk`` domain at a single edge, so the
-three counters are each exact but may be sampled at different edges. A counter
+four counters are each exact but may be sampled at different edges. A counter
 read during which the ``pclk`` side sees the compute domain in reset, at any
 edge of the access, completes with ``apb_pslverr`` and ``apb_prdata`` of 0.
 Any other counter read returns the value sampled at one edge.
+
+``HIT_COUNT`` counts a hit at the edge that transfers it. A read whose
+sample edge is that edge returns the count without the record, and a read
+sampled at any later edge includes it. ``RESULT_COUNT`` counts each transfer
+one edge later, so just after a hit leaves, ``HIT_COUNT`` already includes
+it and ``RESULT_COUNT`` does not yet. A hit whose transfer is still pending
+at a reset of the compute domain is not counted.
+
+Release 1.2 adds ``HIT_COUNT`` and sets the version in ``ID`` to 2. In
+release 1.1 ``ID`` reads 0x43495501 and 0x01C is unmapped.
 
 6. Reset
 ========

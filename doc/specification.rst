@@ -690,7 +690,11 @@ inverts at each flip-flop). Clock gates are ICG cells behind ``clock_gate``,
 whose test enable is ``scan_en`` or ``test_mode``, so the gates pass the clock
 in every test cycle. Each tile has four balanced chains.
 The top's chains stay within one clock domain, none ends on a synchronizer's
-first stage, and none is longer than 2,000 flip-flops.
+first stage, and none is longer than 2,000 flip-flops. The ECO of release
+1.2 adds its flip-flops to the chains of the registers beside which they
+stand (Hit Counter ECO), so those chains are longer than the others and the
+rule below, that lengths differ by at most one, holds for the stitched
+chains of release 1.1 only.
 
 The chains are stitched after global placement. In each clock domain the
 flip-flops are grouped by their clock gate (or the clock port, for those
@@ -1001,3 +1005,133 @@ one signal, paths inside a tile read up to about 25 ps worse flat than
 alone. That default accounts for both flat misses of run make_signoff_02,
 because the same recovered layouts pass flat timing with sign-off's model
 (run record Vt Recovery Timed Flat).
+
+9. Hit Counter ECO
+==================
+
+Release 1.2 adds the register ``HIT_COUNT`` (Interface, Registers) as a
+functional ECO on release 1.1's routed, Vt-recovered top. The RTL, bench,
+constraints and flow of release 1.1 stay as they are, so that make rebuilds
+the database that the ECO starts from. The RTL and bench changes are patches
+that make applies to a copy, and the ECO is a scripted stage on the
+database with a sign-off configuration of its own. The tile does not change.
+
+9.1 Logic
+---------
+
+A hit is the ``found`` flag of the record that enters the result queue. Each
+FIFO entry keeps the flag beside its data on the entry's own gated clock,
+and a flag register beside ``res_data`` loads with it, selected as the data
+is. The flag is not decoded from ``res_data``, which would load the result
+port's output nets, and which cannot tell a hit on segment 0x3FFFFFFF and
+triangle 3 from a miss by its primitive field. A hit's distance never
+reads +infinity, because it saturates to the largest finite value.
+
+``res_ready`` arrives 455 ps into the 909 ps cycle at the port, and the
+control logic stands about 300 um from the result port. The transfer of a
+hit therefore sets one register beside ``result_taken``, whose pulse the
+counter counts one edge later. A second counter stays one above the first,
+and a read takes it while a pulse is pending. The value sampled at an edge
+thus counts every hit transferred before that edge, as a counter at the
+port would. An earlier form that counted at the port, with the 32 counter
+registers beside ``res_valid``, moved the port registers' clock past their
+45 ps (eco_layout_18), and one that counted at the control logic missed
+setup from ``res_ready`` by 466 ps before repair (eco_layout_05). Word 7 of the APB decoder joins the counter
+words, so ``count_select`` takes 3 for ``HIT_COUNT``, and ``ID`` reads
+0x43495502.
+
+The change adds 81 flip-flops: 32 for each counter, 15 entry flags, the
+output flag and the hit pulse.
+
+9.2 Netlist Change
+------------------
+
+The patched RTL is synthesized with release 1.1's script and settings, and
+registers keep their RTL names. Every input pin of a register, clock gate or
+macro, and every output port, is a point. A point is changed when its fan-in
+cone, back to register outputs, macro outputs and input ports, differs in
+function from that of the netlist that the layout was made from: cones of
+the same cells on the same leaves are equal, cones of up to 24 leaves are
+compared on every value of their leaves, and larger ones on 16,384 random
+patterns. The equivalence proof of the ECO'd netlist against the patched
+RTL stands behind that choice. 150 points change, all in ``control``,
+``apb_regs`` and ``result_queue``, which the stage checks.
+
+Each changed point takes a copy of its new cone, built back to the leaves,
+which the layout holds under the same names. A leaf of the base feeds the
+copied logic through one tap buffer placed at its driver, so that the
+base's paths see one small load more and the new wiring is a net of the
+ECO's own. Without the taps, the flags' loads on the record's flag and the
+read pointer slowed the result register's paths by up to 25 ps. Cells of
+the base that then drive nothing are removed.
+
+9.3 Placement, Clocks and Scan
+------------------------------
+
+Each new register stands beside a register of its own clock branch: the
+entry flags beside their entry, the output flag beside ``res_data``, the
+hit pulse beside ``result_taken`` and the counters beside the other
+counters in the control logic. It takes that register's scan enable, and
+its clock comes from a leaf buffer of the ECO's own, a copy of that
+register's leaf buffer on the same parent net, so the base's leaves keep
+their loads. The ECO adds 22 such buffers. Each loads its parent net, which
+delays the base's registers below that net by 1 to 4 ps. New logic starts at
+the median place of the cells that its outputs reach through new logic and
+is legalized into free sites, with every base cell held in place.
+
+A new register joins the scan chain of the register beside which it
+stands, right after it. That register's output feeds the new scan input,
+and the hop that left it leaves the new register, with its own buffers.
+That hop leaves an ECO clock leaf, which arrives before the base's leaf, so
+it starts with a hold cell (HB2xp67). Without it, such hops missed hold by
+up to 10.6 ps at FF at sign-off. Chain 69 thus
+holds 66 flip-flops more than in release 1.1 (1,328), chain 65 12, chain 64
+two and chain 66 one, the longest well within the limit of 2,000. Each
+added flip-flop inverts its chain once more, so the expected patterns of a
+chain follow its new length (Integration Notes).
+
+9.4 Repair and Vt
+-----------------
+
+The new cones come from synthesis unbuffered. The stage places them and
+routes the changed nets globally, repairs slew and load, routes them in
+detail, repairs setup on the extracted wires and routes again, and ends
+with rounds of routed repair. Every base cell and every net of the base,
+those that new cells read included, is held throughout, so repair buffers
+only the ECO's own nets. With the tapped nets free, repair put buffers
+between the base's drivers and loads and took a path from ``res_ready`` to
+``res_data`` from 11.5 to -1.1 ps. The router may still move the wires of
+held nets beside the changed ones, which sign-off's extraction times. Only the base cells next to the change, the
+drivers of the nets that new cells read and the loads of the nets that they
+drive, may be sized, and a held cell whose output breaks a slew or load
+limit is released for the last repair. Setup repair keeps 10 ps, the top's
+recovery band, since sign-off's extraction reads the top's setup up to
+6.4 ps under the layout's, and hold repair keeps 5 ps as in release 1.1.
+The new cells then take the recovery's rules and band (Vt Recovery) with
+every base cell held, and fill closes the rows.
+
+9.5 Proofs and Sign-off
+-----------------------
+
+The ECO'd netlist is proved equal to the patched RTL, with the tiles as
+black boxes and the SRAMs compared at their pins, and ``scan_en`` and
+``test_mode`` held at 0. Against release 1.1's recovered top, every base
+instance outside the change's fan-in and fan-out keeps its place and
+master, every net of unchanged base cells keeps its pins, and the changed
+instances and nets are counted (run record Release 1.2). The frozen sources
+of release 1.1, its RTL, bench, constraints, flow and the rules that build
+them, must equal commit b832655, with no file beside them, so that make
+rebuilds the base. The top level's make file differs from release 1.1 only
+in that it reads the ECO's rules and runs them in ``make signoff``.
+
+The ECO'd top has its own sign-off configuration with the locked limits. Its
+frozen check starts from release 1.1's recovered layout and keeps ports,
+placement, clock tree, pins, pin order and outline, except the ECO's
+registers and clock leaf buffers and the cells that it removed, which a
+generated list names. Its goals are those of the recovered top of release
+1.1 (leakage at TT, the top's own cells under 37,500 and the workload's
+power under 362.9 mW) and its own: no base cell moved, at most 359 cells
+(1% of release 1.1's own cells) changed in master, and at most 1,300 cells
+added. It reads the recovered tile's views and verdict of
+the same run, and a check holds their checksums to those that the
+recovered top's and tile's sign-off read.
