@@ -269,9 +269,9 @@ eco-tile-views:
 # The counter's wrap from 0xFFFFFFFF, which no run of the sign-off bench can
 # reach: a test of control alone, outside that bench, from a loaded state
 ECO_WRAP_CELLS := -v $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
-eco_wrap_run    = cd $(1) && $(SIM_TIMEOUT) $(SIMULATOR) sim $(CURDIR)/$(ECO_SOURCE)/rtl/sync_bit.sv \
+eco_wrap_run    = (cd $(1) && $(SIM_TIMEOUT) $(SIMULATOR) sim $(CURDIR)/$(ECO_SOURCE)/rtl/sync_bit.sv \
                     $(CURDIR)/$(ECO_SOURCE)/rtl/clock_gate.sv $(2) $(ECO_WRAP_CELLS) $(CURDIR)/eco/control_wrap_tb.sv \
-                    --top control_wrap_tb --seed $(SIM_SEED) > sim.log 2>&1
+                    --top control_wrap_tb --seed $(SIM_SEED) > sim.log 2>&1)
 
 eco-wrap: $(ECO_SOURCE)/rtl.applied
 	rm -rf build/checks/eco/wrap && mkdir -p build/checks/eco/wrap
@@ -286,7 +286,7 @@ eco-wrap: $(ECO_SOURCE)/rtl.applied
 # Each of the ECO's own checks runs once on a bad input, which it must fail:
 # one base cell moved, a tile abstract of another checksum, a frozen
 # list short of one cell, a changed point outside the allowed units, a
-# copied gate of another function, and a counter that saturates.
+# counter with two data inputs swapped, and a counter that saturates.
 ECO_FAULTS := $(shell readlink -f build)/checks/eco/faults
 
 eco-faults: $(ECO_RESULTS)/6_final.odb
