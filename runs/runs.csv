@@ -113,3 +113,15 @@ make_signoff_06,2026-12-24,curve_intersector,signoff,6.1,0,2.7,696,0,5961,35954,
 make_signoff_06,2026-12-24,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,b832655,recovered tile SIGNOFF PASS with --release (29 checks)
 make_signoff_06,2026-12-24,curve_intersector_recovered,signoff (release),6.0,0,2.7,696,0,5961,35954,b832655,recovered top SIGNOFF PASS with --release (31 checks); IR 1.25% VDD and 1.27% VSS; workload power 330.5 mW; 19 of 19 own checks pass; flat +9.3 ps setup SS and +2.7 ps hold FF; release 1.1 declared
 handoff_1_1,2026-12-24,both,hand-off,,,,,,,,b832655,make handoff HANDOFF_VARIANT=recovered in the tree of make_signoff_06: stream and model checks pass and every view reads back; make handoff-faults fails each planted fault
+eco_layout_04,2026-12-24,curve_intersector_eco,ECO edits,-648.9,,-4.6,0,0,,36325,uncommitted,first ECO stage on make_signoff_06's recovered top; hit counter counted at the transfer edge beside control's counters; late enable at the start of the carry chain
+eco_layout_05,2026-12-24,curve_intersector_eco,ECO repaired,-466.4,,2.4,0,0,6013,36441,uncommitted,enable as the last mux of the increment; res_ready over 300 um to the counter unbuffered (fan-out 45)
+eco_layout_10,2026-12-24,curve_intersector_eco,ECO repaired,-964.8,-21677.9,2.1,203,0,6026,36592,uncommitted,counter beside the result port; first places by the median of the fan-out ends; increment spread out
+eco_layout_18,2026-12-24,curve_intersector_eco,ECO repaired,0.6,0,2.0,0,0,6071,37011,uncommitted,repair after detailed route and routed repair; counter on the port registers' clock leaves: port spread +48.9 ps and res_ready to taken_q -3.1 ps at sign-off (first review)
+eco_layout_20,2026-12-24,curve_intersector_eco,ECO repaired,-25.4,-822.5,3.9,0,0,6043,36689,uncommitted,registered hit pulse and second counter in the control logic; result register paths slowed by the flags' loads
+eco_layout_21,2026-12-24,curve_intersector_eco,ECO repaired,-5.6,-5.6,4.1,0,0,6055,36865,uncommitted,tap buffers on base nets; idle slowed by new registers on control's clock leaves; eco_probe_01 slew miss at an SRAM input driver
+eco_layout_22,2026-12-24,curve_intersector_eco,ECO repaired,-0.6,-1.0,5.6,0,0,6058,36876,uncommitted,ECO clock leaf buffers; eco_probe_02 hold miss of 10.6 ps at FF on new scan hops
+eco_layout_23,2026-12-24,curve_intersector_eco,ECO repaired,-0.8,-1.3,5.4,0,0,6064,36964,24f16dd,hold cells on the new scan hops and held cells over a limit released; eco_probe_03 slack electrical frozen pass; second review found tapped base nets free
+eco_layout_24,2026-12-25,curve_intersector_eco,ECO repaired,-4.7,-4.7,5.4,0,0,6063,36952,e28ab60,every base net held; sign-off +4.9 ps setup and +2.4 ps hold (eco_probe_04); 1205 cells added and 207 removed; no base instance moved or resized
+eco_signoff_01,2026-12-25,curve_intersector_eco,signoff,4.8,0,2.4,,0,6063,36952,9048848,make signoff-top-eco with --record on eco_layout_24 (build copied from make_signoff_06); SIGNOFF PASS (30 checks); power 330.6 mW; IR 1.29% VDD and 1.27% VSS; runs/signoff.csv row written
+eco_checks_01,2026-12-25,curve_intersector_eco,project checks,4.9,0,3.4,,,,36952,9048848,project-checks-eco on eco_layout_24: 19 checks of release 1.1 (four-state fault on the patched RTL) and the ECO's equivalence, change counts, tile views and frozen sources, frozen list, wrap test and bad inputs; flat +4.9 ps setup SS and +3.4 ps hold FF
+ci_05,2026-12-25,both,CI,,,,,,,,9048848,scripts/ci.sh in a fresh clone with an empty HOME and CI_THREADS=6 beside a sign-off run; 9 of 9 steps pass in 1547 s; the function step runs the top and the ECO'd top side by side

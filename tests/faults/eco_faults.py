@@ -46,14 +46,20 @@ def short_list(source, out):
 
 
 def changed_gate(source, out):
-    """The ECO'd netlist with one copied AND gate turned into an OR gate"""
+    """The ECO'd netlist with the data inputs of two hit counter bits swapped"""
     text = open(source).read()
-    match = re.search(r"\n( *)AND2x2_ASAP7_75t_(\w+) (eco_\w+) ", text)
-    if not match:
-        sys.exit(f"error: no copied AND2 gate in {source}")
-    text = text[:match.start()] + f"\n{match.group(1)}OR2x2_ASAP7_75t_{match.group(2)} {match.group(3)} " + text[match.end():]
+    inputs = []
+    for bit in (0, 1):
+        match = re.search(r"\\u_control\.hit_count_q\[" + str(bit) + r"\]\S*\s*\((.*?)\);", text, re.S)
+        if not match:
+            sys.exit(f"error: no register hit_count_q[{bit}] in {source}")
+        data = re.search(r"\.D\(([^)]*)\)", match.group(1))
+        inputs.append((match.start(1) + data.start(1), match.start(1) + data.end(1), data.group(1)))
+    (start0, end0, net0), (start1, end1, net1) = inputs
+    first, second = sorted([(start0, end0, net1), (start1, end1, net0)])
+    text = text[:first[0]] + first[2] + text[first[1]:second[0]] + second[2] + text[second[1]:]
     open(out, "w").write(text)
-    print(f"{match.group(3)} made an OR gate in {out}")
+    print(f"data inputs of hit_count_q[0] and [1] swapped in {out}: {net0}, {net1}")
 
 
 def main():
