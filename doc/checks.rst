@@ -686,3 +686,51 @@ SS and +2.7 ps of hold at FF in functional mode, with 516,138 cells and no
 unannotated net. Run make_signoff_05 had passed the same checks on the
 closed levels and the recovered tile and stopped at the recovered top's
 sign-off, so its own checks did not run.
+
+Run eco_checks_01 (commit 9048848) ran every check on the ECO'd top of
+release 1.2 (eco_layout_24) with the recovered tile, and the ECO's own
+checks of section 8. Every check and every fault run passed, the
+four-state fault on the patched RTL copy. The Vt report gave SLVT 7.2% and
+RVT 83.6% in the top's own logic, the port registers lay within -20.6 and
++18.9 ps of their mean, and flat timing gave +4.9 ps of setup at SS and
++3.4 ps of hold at FF in functional mode.
+
+8. Checks of the Hit Counter ECO
+================================
+
+``make project-checks-eco`` runs the checks above on the ECO'd top with the
+recovered tile (four-state fault on the patched RTL copy), and the checks
+below, each with a bad input in ``make eco-faults`` on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it holds
+     - Bad input
+   * - ``eco-equivalence``
+     - The ECO'd netlist equals the patched RTL, tiles as black boxes,
+       SRAMs at their pins, ``scan_en`` and ``test_mode`` at 0
+     - Two counter bits with their data inputs swapped
+   * - ``eco-changes``
+     - Every base instance outside the change's fan-in and fan-out keeps
+       place and master, and every net of unchanged base cells its pins;
+       counts of what changed
+     - One base cell moved by a site
+   * - ``eco-tile-views``
+     - The frozen sources equal release 1.1's commit with no file beside
+       them, and the ECO'd top read the tile views that the recovered top's
+       sign-off read, whose stream the recovered tile's sign-off judged
+     - A report whose tile abstract has another checksum
+   * - ``eco-frozen-check``
+     - The committed except list of the frozen check is this build's, and
+       its removed cells are those that the layouts show gone
+     - The list short of one cell
+   * - ``eco-wrap``
+     - The hit counter wraps from 0xFFFFFFFF and reads 0, in a test of the
+       control unit alone, outside the sign-off bench
+     - A counter that saturates
+   * - (netlist change)
+     - Changed points lie only in the units that the change touches
+     - The units cut to the control unit

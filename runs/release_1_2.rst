@@ -243,8 +243,9 @@ above, so the band keeps 2.9 ps over the larger of the two.
 ========================
 
 - Release 1.2 is not declared: ``make signoff`` has not run from a fresh
-  clone at a declared commit, and the hand-off views of the ECO'd top were
-  not built. The ECO'd top's sign-off and checks ran on a copy of the
+  clone at a declared commit. The hand-off views of the ECO'd top were
+  built and read back by ``make handoff-eco`` (run ``handoff_eco_01``), and
+  ``make handoff-faults-eco`` failed each planted fault. The ECO'd top's sign-off and checks ran on a copy of the
   build of make_signoff_06, whose design and flow files equal release
   1.1's, with the stages' dates set so that make rebuilt only the ECO.
 - The cone comparison judges points of more than 24 leaves on random

@@ -125,3 +125,5 @@ eco_layout_24,2026-12-25,curve_intersector_eco,ECO repaired,-4.7,-4.7,5.4,0,0,60
 eco_signoff_01,2026-12-25,curve_intersector_eco,signoff,4.8,0,2.4,,0,6063,36952,9048848,make signoff-top-eco with --record on eco_layout_24 (build copied from make_signoff_06); SIGNOFF PASS (30 checks); power 330.6 mW; IR 1.29% VDD and 1.27% VSS; runs/signoff.csv row written
 eco_checks_01,2026-12-25,curve_intersector_eco,project checks,4.9,0,3.4,,,,36952,9048848,project-checks-eco on eco_layout_24: 19 checks of release 1.1 (four-state fault on the patched RTL) and the ECO's equivalence, change counts, tile views and frozen sources, frozen list, wrap test and bad inputs; flat +4.9 ps setup SS and +3.4 ps hold FF
 ci_05,2026-12-25,both,CI,,,,,,,,9048848,scripts/ci.sh in a fresh clone with an empty HOME and CI_THREADS=6 beside a sign-off run; 9 of 9 steps pass in 1547 s; the function step runs the top and the ECO'd top side by side
+handoff_eco_01,2026-12-25,both,hand-off,,,,,,,,49f48f8,make handoff-eco on eco_layout_24 with the recovered tile: stream and model checks pass and every view reads back (worst setup +4.8 ps SS and hold +2.4 ps FF in the read-back); make handoff-faults-eco fails each planted fault; 11 min
+ci_06,2026-12-25,both,CI,,,,,,,,49f48f8,scripts/ci.sh in a fresh clone with an empty HOME on 8 threads; 9 of 9 steps pass in 1439 s
