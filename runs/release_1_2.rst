@@ -45,7 +45,7 @@ stage at SS and FF.
      - Result
    * - ``eco_layout_04``
      - Counter beside control's counters, counted at the transfer edge
-     - -649 ps: gatesyn put the late enable at the start of a 20-level
+     - -649 ps: synthesis put the late enable at the start of a 20-level
        carry chain
    * - ``eco_layout_05``
      - Enable as the last mux of the increment
