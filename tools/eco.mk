@@ -87,9 +87,9 @@ define eco_stage
 endef
 
 $(ECO_RESULTS)/eco.odb: $(TOP_RECOVERED)/6_final.odb $(ECO_RESULTS)/edits.tcl \
-    eco/apply.tcl eco/edits.tcl eco/settings.mk $(TILE_RECOVERED_VIEW_FILES)
+    tools/eco_apply.tcl eco/edits.tcl eco/settings.mk $(TILE_RECOVERED_VIEW_FILES)
 	cp $(TOP_RECOVERED)/5_route.sdc $(TOP_RECOVERED)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(call eco_stage,run RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=eco \
+	$(call eco_stage,run RUN_SCRIPT=$(CURDIR)/tools/eco_apply.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(TOP_RECOVERED)/6_final.odb ECO_EDITS=$(ECO_RESULTS)/edits.tcl \
 	  ECO_CHANGES=$(ECO_RESULTS)/changes.tsv ECO_HELD=$(ECO_RESULTS)/held.txt ECO_RESULT=$@,eco_run)
 	grep -E "^(ECO|figure)" $(ECO_LOGS)/eco_run.log

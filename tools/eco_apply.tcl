@@ -1,10 +1,10 @@
 # ==============================================================================
-# apply.tcl : hit counter ECO on the routed, recovered top
+# eco_apply.tcl : hit counter ECO on the routed, recovered top
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. flow common figures.tcl]
-source [file join [file dirname [info script]] edits.tcl]
+source [file join [file dirname [info script]] .. eco edits.tcl]
 
 # ------------------------------------------------------------------------------
 # Base database
