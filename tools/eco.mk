@@ -5,7 +5,8 @@
 include eco/settings.mk
 
 .PHONY: eco-source synth-eco eco-top eco-equivalence eco-changes eco-tile-views eco-frozen eco-frozen-check \
-        signoff-top-eco project-checks-eco eco-wrap eco-xcheck-fault eco-faults picture-eco handoff-eco handoff-faults-eco
+        signoff-top-eco project-checks-eco eco-wrap eco-xcheck-fault eco-faults picture-eco handoff-eco handoff-faults-eco \
+        eco-mutant-cone
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
@@ -279,6 +280,20 @@ eco-wrap: $(ECO_SOURCE)/rtl.applied
 	  || (tail -20 build/checks/eco/wrap/sim.log; false)
 	grep -q "^CONTROL WRAP PASS" build/checks/eco/wrap/sim.log
 	tail -1 build/checks/eco/wrap/sim.log
+
+# Why a copied gate of the found flag's cone, given an OR function, still
+# proves equivalent: the states where the register's next value changes, and
+# the next value of the valid flag beside it in each. An analysis that the
+# run record cites, not one of the checks.
+ECO_MUTANT_GATE ?= eco_28639
+ECO_MUTANT_CELL ?= OR2x2
+
+eco-mutant-cone: $(ECO_RESULTS)/6_final.odb
+	mkdir -p build/checks/eco
+	$(PYTHON) scripts/mutant_cone.py --netlist $(ECO_RESULTS)/6_final.v --liberty $(SLOW_LIBS) \
+	  --register '\u_result_queue.res_found$$_DFFE_PP_' --gate $(ECO_MUTANT_GATE) --as-cell $(ECO_MUTANT_CELL) \
+	  --observer '\u_result_queue.res_valid$$_DFFE_PP_' > build/checks/eco/mutant_cone.txt
+	cat build/checks/eco/mutant_cone.txt
 
 # ------------------------------------------------------------------------------
 # Bad inputs
