@@ -285,14 +285,19 @@ eco-wrap: $(ECO_SOURCE)/rtl.applied
 # proves equivalent: the states where the register's next value changes, and
 # the next value of the valid flag beside it in each. An analysis that the
 # run record cites, not one of the checks.
-ECO_MUTANT_GATE ?= eco_28639
-ECO_MUTANT_CELL ?= OR2x2
+# A second gate of the same cone, near the FIFO's head, shows the contrast.
+ECO_MUTANT_GATE   ?= eco_28639
+ECO_MUTANT_CELL   ?= OR2x2
+ECO_CONTRAST_GATE ?= eco_41896
+ECO_CONTRAST_CELL ?= AND3x1
+eco_mutant_cone    = $(PYTHON) scripts/mutant_cone.py --netlist $(ECO_RESULTS)/6_final.v --liberty $(SLOW_LIBS) \
+                       --register '\u_result_queue.res_found$$_DFFE_PP_' --gate $(1) --as-cell $(2) \
+                       --observer '\u_result_queue.res_valid$$_DFFE_PP_' --states $(3)
 
 eco-mutant-cone: $(ECO_RESULTS)/6_final.odb
 	mkdir -p build/checks/eco
-	$(PYTHON) scripts/mutant_cone.py --netlist $(ECO_RESULTS)/6_final.v --liberty $(SLOW_LIBS) \
-	  --register '\u_result_queue.res_found$$_DFFE_PP_' --gate $(ECO_MUTANT_GATE) --as-cell $(ECO_MUTANT_CELL) \
-	  --observer '\u_result_queue.res_valid$$_DFFE_PP_' > build/checks/eco/mutant_cone.txt
+	$(call eco_mutant_cone,$(ECO_MUTANT_GATE),$(ECO_MUTANT_CELL),200000) > build/checks/eco/mutant_cone.txt
+	$(call eco_mutant_cone,$(ECO_CONTRAST_GATE),$(ECO_CONTRAST_CELL),20000) >> build/checks/eco/mutant_cone.txt
 	cat build/checks/eco/mutant_cone.txt
 
 # ------------------------------------------------------------------------------
