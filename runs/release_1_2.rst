@@ -259,11 +259,22 @@ above, so the band keeps 2.9 ps over the larger of the two.
   (second review, eco_layout_23); their timing is judged by sign-off only.
 - The flat stage of the recovery did not run on the ECO's cells; flat
   timing of the whole design judges them afterwards.
-- The first bad input of the equivalence proof, one copied AND gate of the
-  APB decoder (``eco_28639``) turned into an OR gate, was proved
-  equivalent, so the proof could not fail on it; the bad input is now two
-  counter bits with their data inputs swapped, which fails. Why the gate's
-  function did not matter was not found.
+- The first bad input of the equivalence proof, one copied AND gate
+  (``eco_28639``) turned into an OR gate, was proved equivalent, so the
+  proof could not fail on it; the bad input is now two counter bits with
+  their data inputs swapped, which fails. The gate lies in the next-state
+  cone of ``res_found``, the hit flag beside ``res_data``, not in the APB
+  decoder as first written. ``make eco-mutant-cone`` (run ``eco_cone_01``)
+  evaluated that cone (143 gates) on 200,000 random states of the registers
+  and ports that it and ``res_valid``'s cone read, as built and with the
+  OR gate: the 994 states where ``res_found``'s
+  next value differs all have ``res_valid``'s next value at 0, where the
+  flag is not read (``hit_taken`` needs a transfer) and is loaded again on
+  the next edge. The change is thus invisible at every port in the
+  functional mode, and the proof was right to accept it. Another gate of
+  the same cone, ``eco_41896`` made an AND gate, changes the flag in 5,483
+  of 20,000 states, 2,752 of them with ``res_valid`` next at 1. The scan
+  path would show the flag's value; the proof holds ``scan_en`` at 0.
 - The layout's own timing reads the ECO'd top's worst setup at -4.7 ps
   (``idle``), sign-off at +4.8 ps (the job counter); the stage does not stop
   on the layout's figure.
