@@ -1,5 +1,5 @@
 // ============================================================================
-// control_wrap_tb.sv : unit test of the HIT_COUNT wrap in control
+// control_wrap_tb.sv : unit test of the HIT_COUNT wrap and sample edge in control
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -114,6 +114,11 @@ module control_wrap_tb;
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     expect_hits(32'h0000_0000, "after reset");
+
+    // The first hit after reset, pending at the sample edge, is counted in
+    // the value read: the value one above the count comes from reset too.
+    expect_hits(32'h0000_0001, "sampled with the first hit after reset", 1'b1);
+    expect_hits(32'h0000_0001, "after the first hit");
 
     // Counter one short of the wrap, and the value one above it that a read
     // takes while a hit pulse is pending. The deposit stands in for 2^32 - 1
