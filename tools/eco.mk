@@ -306,8 +306,21 @@ eco-mutant-cone: $(ECO_RESULTS)/6_final.odb
 # Each of the ECO's own checks runs once on a bad input, which it must fail:
 # one base cell moved, a tile abstract of another checksum, a frozen
 # list short of one cell, a changed point outside the allowed units, a
-# counter with two data inputs swapped, and a counter that saturates.
+# counter with two data inputs swapped, and three faulty counters in the
+# unit test of control.
 ECO_FAULTS := $(shell readlink -f build)/checks/eco/faults
+
+# The unit test of control on three counters of its own: one that saturates,
+# one read one edge early, and one whose value one above the count resets to 0
+ECO_CONTROL_FAULTS := wrap sample next_reset
+define eco_control_fault
+	mkdir -p $(ECO_FAULTS)/$(1)/rtl
+	cp $(ECO_SOURCE)/rtl/control.sv $(ECO_FAULTS)/$(1)/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_FAULTS)/$(1) < eco/control_$(1)_fault.patch
+	! $(call eco_wrap_run,$(ECO_FAULTS)/$(1),$(ECO_FAULTS)/$(1)/rtl/control.sv)
+	grep -q "^CONTROL WRAP FAIL" $(ECO_FAULTS)/$(1)/sim.log
+
+endef
 
 eco-faults: $(ECO_RESULTS)/6_final.odb
 	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
@@ -333,11 +346,7 @@ eco-faults: $(ECO_RESULTS)/6_final.odb
 	$(PYTHON) tests/faults/eco_faults.py changed_gate --source $(ECO_RESULTS)/6_final.v --out $(ECO_FAULTS)/gate.v
 	$(call eco_eqcheck,$(ECO_FAULTS)/eqcheck,$(ECO_FAULTS)/gate.v)
 	grep -q "^exit status 1$$" $(ECO_FAULTS)/eqcheck/eqcheck.log
-	mkdir -p $(ECO_FAULTS)/wrap/rtl
-	cp $(ECO_SOURCE)/rtl/control.sv $(ECO_FAULTS)/wrap/rtl/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_FAULTS)/wrap < eco/control_wrap_fault.patch
-	! $(call eco_wrap_run,$(ECO_FAULTS)/wrap,$(ECO_FAULTS)/wrap/rtl/control.sv)
-	grep -q "^CONTROL WRAP FAIL" $(ECO_FAULTS)/wrap/sim.log
+	$(foreach fault,$(ECO_CONTROL_FAULTS),$(call eco_control_fault,$(fault)))
 	echo "eco faults: every check failed on its bad input"
 
 # ------------------------------------------------------------------------------
