@@ -728,9 +728,13 @@ below, each with a bad input in ``make eco-faults`` on which it must fail.
        its removed cells are those that the layouts show gone
      - The list short of one cell
    * - ``eco-wrap``
-     - The hit counter wraps from 0xFFFFFFFF and reads 0, in a test of the
-       control unit alone, outside the sign-off bench
-     - A counter that saturates
+     - In a test of the control unit alone, outside the sign-off bench: the
+       hit counter wraps from 0xFFFFFFFF and reads 0, and a read whose
+       sample edge meets a pending hit pulse counts that hit, right after
+       reset and at the wrap
+     - A counter that saturates; a read that takes the count alone while a
+       pulse is pending (one edge early); the value one above the count
+       reset to 0
    * - (netlist change)
      - Changed points lie only in the units that the change touches
      - The units cut to the control unit

@@ -251,10 +251,14 @@ above, so the band keeps 2.9 ps over the larger of the two.
 - The cone comparison judges points of more than 24 leaves on random
   patterns; the equivalence proof of the whole netlist stands behind it.
 - A mutant that samples ``HIT_COUNT`` one edge early (the pending select
-  stuck at 0, or ``hit_count_next_q`` reset to 0) survives: no port shows
-  the sample edge, and the interface allows either value within an
-  access. Bits 14 to 31 of the counter are shown by the test of
-  ``control`` alone, since the bench's runs reach about 8,250 hits.
+  stuck at 0, or ``hit_count_next_q`` reset to 0) survives the sign-off
+  bench: no port shows the sample edge, and the interface allows either
+  value within an access. The test of ``control`` alone fails on both
+  since commit 951fa07 (``make eco-faults``, run ``eco_faults_02``): it
+  reads with a hit pulse pending at the sample edge right after reset and
+  at the wrap. The release run judged the test before that step, which
+  failed only on the saturating counter. Bits 14 to 31 of the counter are
+  shown by the same test, since the bench's runs reach about 8,250 hits.
 - The router moved the wires of 1,022 held nets beside the changed ones
   (second review, eco_layout_23); their timing is judged by sign-off only.
 - The flat stage of the recovery did not run on the ECO's cells; flat

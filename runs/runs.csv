@@ -127,4 +127,6 @@ eco_checks_01,2026-12-25,curve_intersector_eco,project checks,4.9,0,3.4,,,,36952
 ci_05,2026-12-25,both,CI,,,,,,,,9048848,scripts/ci.sh in a fresh clone with an empty HOME and CI_THREADS=6 beside a sign-off run; 9 of 9 steps pass in 1547 s; the function step runs the top and the ECO'd top side by side
 handoff_eco_01,2026-12-25,both,hand-off,,,,,,,,49f48f8,make handoff-eco on eco_layout_24 with the recovered tile: stream and model checks pass and every view reads back (worst setup +4.8 ps SS and hold +2.4 ps FF in the read-back); make handoff-faults-eco fails each planted fault; 11 min
 ci_06,2026-12-25,both,CI,,,,,,,,49f48f8,scripts/ci.sh in a fresh clone with an empty HOME on 8 threads; 9 of 9 steps pass in 1439 s
+eco_layout_25,2026-12-25,curve_intersector_eco,ECO repaired,-4.7,-4.7,5.4,0,0,6063,36952,82bb04c,make eco-top on the copy of make_signoff_06's build after the stage's script moved to tools/: 6_final.def; 6_final.v; changes; points; held cells and edits equal to eco_layout_24's byte for byte
 eco_cone_01,2026-12-25,curve_intersector_eco,analysis,,,,,,,36952,8e36c96,make eco-mutant-cone on eco_layout_24 (rebuilt by make from tools/eco_apply.tcl with equal DEF and netlist): eco_28639 as OR2x2 changes res_found in 994 of 200000 random states and res_valid next is 0 in all; eco_41896 as AND3x1 in 5483 of 20000 with 2752 at 1
+eco_faults_02,2026-12-25,curve_intersector_eco,project checks,,,,,,,36952,951fa07,make eco-wrap and make eco-faults on eco_layout_25: the control unit test passes with the read after reset; it fails on the saturating counter; on the read one edge early and on the value one above the count reset to 0; every other bad input fails as before
