@@ -33,26 +33,38 @@ step() {
 # ------------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants of both levels
 # ------------------------------------------------------------------------------
-step function-tile signoff run signoff/triangle_tile.toml -j "$THREADS" \
-  --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-tile"
+# The three function runs (the tile, the top as released in 1.1, and the top
+# after the hit counter ECO on the patched copy of its sources) take most of
+# the time and hardly speed up with more threads, so they run in the
+# background beside the layout steps, on a quarter of the threads each.
+QUARTER=$(( THREADS / 4 > 0 ? THREADS / 4 : 1 ))
+background=""
 
-# The top as released in 1.1 and after the hit counter ECO, on the patched
-# copy of its sources, side by side on half the threads each
-HALF=$(( (THREADS + 1) / 2 ))
-function_tops() {
-  signoff run signoff/curve_intersector.toml -j "$HALF" \
-    --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-top" > "$LOGS/signoff-top.log" 2>&1 &
-  local top=$!
-  (make eco-source && signoff run signoff/curve_intersector_eco.toml -j "$HALF" \
-    --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-eco") > "$LOGS/signoff-eco.log" 2>&1 &
-  local eco=$!
-  local status=0
-  wait $top || status=1
-  wait $eco || status=1
-  tail -4 "$LOGS/signoff-top.log" "$LOGS/signoff-eco.log"
-  return $status
+background_step() {
+  local name=$1
+  shift
+  echo "---- $name (in the background)"
+  (
+    start=$SECONDS
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+      echo "PASS $name ($((SECONDS - start)) s)" > "$LOGS/$name.status"
+    else
+      echo "FAIL $name ($((SECONDS - start)) s)" > "$LOGS/$name.status"
+    fi
+  ) &
+  background="$background $name:$!"
 }
-step function-tops function_tops
+
+rm -f "$LOGS"/*.status
+background_step function-tile signoff run signoff/triangle_tile.toml -j "$QUARTER" \
+  --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-tile"
+background_step function-top signoff run signoff/curve_intersector.toml -j "$QUARTER" \
+  --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-top"
+function_eco() {
+  make eco-source && signoff run signoff/curve_intersector_eco.toml -j "$QUARTER" \
+    --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-eco"
+}
+background_step function-eco function_eco
 
 # ------------------------------------------------------------------------------
 # Tile through placement, its checks and its equivalence
@@ -72,6 +84,24 @@ step place-top make place-top check-top
 step floorplan-tile make check-floorplan-tile
 step floorplan-top make check-floorplan-top
 step floorplan-faults make check-floorplan-faults
+
+# ------------------------------------------------------------------------------
+# The function runs' results
+# ------------------------------------------------------------------------------
+for entry in $background; do
+  name=${entry%%:*}
+  wait "${entry##*:}"
+  if [ -f "$LOGS/$name.status" ] && grep -q "^PASS" "$LOGS/$name.status"; then
+    passed=$((passed + 1))
+    cat "$LOGS/$name.status"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    cat "$LOGS/$name.status" 2>/dev/null || echo "FAIL $name (no status)"
+    echo "last lines of $LOGS/$name.log:"
+    tail -15 "$LOGS/$name.log"
+  fi
+done
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"
