@@ -130,3 +130,5 @@ ci_06,2026-12-25,both,CI,,,,,,,,49f48f8,scripts/ci.sh in a fresh clone with an e
 eco_layout_25,2026-12-25,curve_intersector_eco,ECO repaired,-4.7,-4.7,5.4,0,0,6063,36952,82bb04c,make eco-top on the copy of make_signoff_06's build after the stage's script moved to tools/: 6_final.def; 6_final.v; changes; points; held cells and edits equal to eco_layout_24's byte for byte
 eco_cone_01,2026-12-25,curve_intersector_eco,analysis,,,,,,,36952,8e36c96,make eco-mutant-cone on eco_layout_24 (rebuilt by make from tools/eco_apply.tcl with equal DEF and netlist): eco_28639 as OR2x2 changes res_found in 994 of 200000 random states and res_valid next is 0 in all; eco_41896 as AND3x1 in 5483 of 20000 with 2752 at 1
 eco_faults_02,2026-12-25,curve_intersector_eco,project checks,,,,,,,36952,951fa07,make eco-wrap and make eco-faults on eco_layout_25: the control unit test passes with the read after reset; it fails on the saturating counter; on the read one edge early and on the value one above the count reset to 0; every other bad input fails as before
+ci_07,2026-12-25,both,CI,,,,,,,,ebfe512,scripts/ci.sh in a fresh clone with an empty HOME and CI_THREADS=6 beside the release run make_signoff_07; 9 of 9 steps pass in 1397 s
+ci_08,2026-12-25,both,CI,,,,,,,,2b3d6ba,scripts/ci.sh in a fresh clone with an empty HOME and CI_THREADS=4 beside the release run: the three function runs in the background on one thread each; 10 of 10 steps pass in 2092 s (function-top 1969 s; function-eco 2092 s)

@@ -35,9 +35,10 @@ step() {
 # ------------------------------------------------------------------------------
 # The three function runs (the tile, the top as released in 1.1, and the top
 # after the hit counter ECO on the patched copy of its sources) take most of
-# the time and hardly speed up with more threads, so they run in the
-# background beside the layout steps, on a quarter of the threads each.
+# the time, so they run in the background beside the layout steps: the tile
+# on a quarter of the threads, each top on three eighths.
 QUARTER=$(( THREADS / 4 > 0 ? THREADS / 4 : 1 ))
+EIGHTHS=$(( THREADS * 3 / 8 > 0 ? THREADS * 3 / 8 : 1 ))
 background=""
 
 background_step() {
@@ -58,10 +59,10 @@ background_step() {
 rm -f "$LOGS"/*.status
 background_step function-tile signoff run signoff/triangle_tile.toml -j "$QUARTER" \
   --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-tile"
-background_step function-top signoff run signoff/curve_intersector.toml -j "$QUARTER" \
+background_step function-top signoff run signoff/curve_intersector.toml -j "$EIGHTHS" \
   --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-top"
 function_eco() {
-  make eco-source && signoff run signoff/curve_intersector_eco.toml -j "$QUARTER" \
+  make eco-source && signoff run signoff/curve_intersector_eco.toml -j "$EIGHTHS" \
     --only lock,design,bench,coverage,mutants --out "$LOGS/signoff-eco"
 }
 background_step function-eco function_eco
