@@ -233,10 +233,13 @@ eco-xcheck-fault: $(ECO_SOURCE)/rtl.applied
 	grep -m 3 -E "^violation: res_valid is [xz]" $(ECO_XCHECK_FAULT)/sim.log
 	grep -q "xcheck FAILED" $(ECO_XCHECK_FAULT)/sim.log
 
-ECO_PROJECT_CHECKS := $(filter-out xcheck-top-fault,$(PROJECT_CHECKS)) eco-xcheck-fault eco-equivalence eco-changes eco-tile-views eco-frozen-check eco-wrap eco-faults
+# Expanded when used, since the Makefile lists release 1.1's checks after it
+# includes this file
+ECO_PROJECT_CHECKS = $(filter-out xcheck-top-fault,$(PROJECT_CHECKS)) eco-xcheck-fault eco-equivalence eco-changes eco-tile-views eco-frozen-check eco-wrap eco-faults
 
 project-checks-eco: $(FLOW_BUILD)/triangle_tile/placed.def $(FLOW_BUILD)/curve_intersector/placed.def
 	mkdir -p build/checks/eco
+	test -n "$(filter-out xcheck-top-fault,$(PROJECT_CHECKS))" || (echo "error: no check of release 1.1 listed"; false)
 	status=0; \
 	for check in $(ECO_PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(ECO_CHECKS) > build/checks/eco/$$check.make.log 2>&1; \
