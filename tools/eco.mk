@@ -219,7 +219,7 @@ ECO_CHECKS := CHECKS=$(CURDIR)/build/checks/eco VT_RECOVERED=1 \
               XCHECK_RTL="$(filter %_pkg.sv,$(ECO_RTL)) $(filter-out %_pkg.sv,$(ECO_RTL))" \
               FLAT_TILE_OUT=$(CURDIR)/build/signoff/triangle_tile_recovered \
               FLAT_TOP_OUT=$(CURDIR)/build/signoff/curve_intersector_eco \
-              TILE_VIEWS=$(TILE_RECOVERED_VIEWS)
+              ECO_CHECK_VIEWS=$(TILE_RECOVERED_VIEWS)
 
 # The four-state fault of release 1.1 names the frozen RTL's folder, so the
 # ECO's checks take it on the patched copy.
@@ -233,13 +233,32 @@ eco-xcheck-fault: $(ECO_SOURCE)/rtl.applied
 	grep -m 3 -E "^violation: res_valid is [xz]" $(ECO_XCHECK_FAULT)/sim.log
 	grep -q "xcheck FAILED" $(ECO_XCHECK_FAULT)/sim.log
 
-# Expanded when used, since the Makefile lists release 1.1's checks after it
-# includes this file
-ECO_PROJECT_CHECKS = $(filter-out xcheck-top-fault,$(PROJECT_CHECKS)) eco-xcheck-fault eco-equivalence eco-changes eco-tile-views eco-frozen-check eco-wrap eco-faults
+# Release 1.1's checks, but for its four-state fault, which names the frozen
+# RTL's folder; the ECO's checks take that fault on the patched copy. The
+# Makefile lists them after it includes this file, so the target compares
+# the two lists when it runs.
+ECO_RELEASE_CHECKS := check-floorplan-tile check-floorplan-top scan-shift-tile scan-shift-top \
+                      xcheck-top xcheck-netlist-tile xcheck-netlist-top vt-tile vt-top \
+                      clock-report-tile clock-report-top flat-timing \
+                      check-floorplan-faults scan-shift-fault xcheck-netlist-fault \
+                      vt-fault clock-report-fault flat-timing-fault
+ECO_PROJECT_CHECKS := $(ECO_RELEASE_CHECKS) eco-xcheck-fault eco-equivalence eco-changes eco-tile-views \
+                      eco-frozen-check eco-wrap eco-faults
+
+# The checks read the recovered tile's views. Given as TILE_VIEWS on make's
+# command line, that name would also become the top's layout inputs, newer
+# than the top's layout, and the checks' prerequisites would rebuild the top
+# and the ECO on the recovered tile's views. It is therefore set for the
+# checks' own recipes alone.
+ifneq ($(ECO_CHECK_VIEWS),)
+$(ECO_PROJECT_CHECKS): TILE_VIEWS = $(ECO_CHECK_VIEWS)
+$(ECO_PROJECT_CHECKS): CHECK_MACRO_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(ECO_CHECK_VIEWS)/triangle_tile.lef
+endif
 
 project-checks-eco: $(FLOW_BUILD)/triangle_tile/placed.def $(FLOW_BUILD)/curve_intersector/placed.def
 	mkdir -p build/checks/eco
-	test -n "$(filter-out xcheck-top-fault,$(PROJECT_CHECKS))" || (echo "error: no check of release 1.1 listed"; false)
+	test "$(sort $(filter-out xcheck-top-fault,$(PROJECT_CHECKS)))" = "$(sort $(ECO_RELEASE_CHECKS))" \
+	  || (echo "error: the ECO's list of release 1.1's checks differs from the Makefile's"; false)
 	status=0; \
 	for check in $(ECO_PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(ECO_CHECKS) > build/checks/eco/$$check.make.log 2>&1; \
