@@ -177,7 +177,7 @@ sign-off command.
      - 36,952
    * - Setup slack at SS, hold slack at FF (tiles by their views)
      - +6.0, +2.7 ps
-     - +4.9, +2.4 ps
+     - +4.8, +2.4 ps
    * - Leakage of the top's own logic at SS, at TT
      - 414.3, 56.6 uW
      - 420.4, 57.4 uW
@@ -239,11 +239,48 @@ node's key register (``g_bank[3].u_node.node_key_q[24]``, 5.9 against
 13.0 ps). Release 1.1 measured 6.4 ps below at worst with a median 2.8 ps
 above, so the band keeps 2.9 ps over the larger of the two.
 
-6. Not Checked or Failed
+6. Release Runs
+===============
+
+``make signoff RECOVERY_SIGNOFF_FLAGS=--release`` judges both levels, closed
+and recovered, then the ECO'd top with ``--release`` and the project's
+checks on the ECO'd layout (``make project-checks-eco``).
+
+``make_signoff_07`` ran from a fresh clone at 82bb04c, not moved, from
+02:30 to 06:09. Every sign-off passed: the closed tile (28 checks, +27.7 ps
+setup, +5.3 ps hold), the closed top (30, +6.1 and +2.7 ps), the recovered
+tile (29) and top (31) with ``--release`` (+6.0 and +2.7 ps, 330.5 mW), and
+the ECO'd top with ``--release`` (31 checks with the record and levels
+checks; +4.8 ps setup at SS, +2.4 ps hold at FF, 330.6 mW, 36,952 cells,
+1,205 added, 207 removed, none moved or resized). All 19 own checks passed
+on the recovered layouts. The ECO stage's DEF, netlist, changes, points and
+held cells equalled eco_layout_24's byte for byte, so the rebuilt base is
+release 1.1's. The ECO's checks then showed two faults of their make rules:
+
+- The list of release 1.1's checks was expanded where the ECO's rules are
+  read, before the Makefile sets it, so ``make project-checks-eco`` ran only
+  the ECO's own seven checks. Mended in ece2c3f: the list is the ECO's own,
+  and the target stops when it differs from the Makefile's.
+- The checks were given the recovered tile's views as ``TILE_VIEWS`` on
+  make's command line, the name that the top's layout rules also read. In
+  a fresh build those views are newer than the top's layout, so the first
+  check whose prerequisites reach the ECO (``eco-frozen-check``) rebuilt the
+  top's layout and the ECO on the recovered tile's views (39,436 cells) and
+  failed on the frozen list. The copy of make_signoff_06's build, whose
+  stages carry one date, had hidden it. Mended in 88ec327: the views are
+  set for the checks' own recipes alone; a dry run on that copy, with the
+  recovered stages dated after the closed ones, rebuilt nothing, where the
+  old rule rebuilt the top.
+
+The run was stopped during that rebuild. ``make_signoff_08`` (ece2c3f) was
+stopped after 23 minutes, when the second fault was found.
+``make_signoff_09`` runs from a fresh clone at 88ec327.
+
+7. Not Checked or Failed
 ========================
 
-- Release 1.2 is not declared: ``make signoff`` has not run from a fresh
-  clone at a declared commit. The hand-off views of the ECO'd top were
+- Release 1.2 is not declared: no release run has passed every check at
+  one commit (section 6). The hand-off views of the ECO'd top were
   built and read back by ``make handoff-eco`` (run ``handoff_eco_01``), and
   ``make handoff-faults-eco`` failed each planted fault. The ECO'd top's sign-off and checks ran on a copy of the
   build of make_signoff_06, whose design and flow files equal release

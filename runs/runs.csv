@@ -132,3 +132,10 @@ eco_cone_01,2026-12-25,curve_intersector_eco,analysis,,,,,,,36952,8e36c96,make e
 eco_faults_02,2026-12-25,curve_intersector_eco,project checks,,,,,,,36952,951fa07,make eco-wrap and make eco-faults on eco_layout_25: the control unit test passes with the read after reset; it fails on the saturating counter; on the read one edge early and on the value one above the count reset to 0; every other bad input fails as before
 ci_07,2026-12-25,both,CI,,,,,,,,ebfe512,scripts/ci.sh in a fresh clone with an empty HOME and CI_THREADS=6 beside the release run make_signoff_07; 9 of 9 steps pass in 1397 s
 ci_08,2026-12-25,both,CI,,,,,,,,2b3d6ba,scripts/ci.sh in a fresh clone with an empty HOME and CI_THREADS=4 beside the release run: the three function runs in the background on one thread each; 10 of 10 steps pass in 2092 s (function-top 1969 s; function-eco 2092 s)
+make_signoff_07,2026-12-25,triangle_tile,signoff,27.7,0,5.3,0,0,4267,30010,82bb04c,make signoff RECOVERY_SIGNOFF_FLAGS=--release from a fresh clone at 82bb04c (not moved); closed tile SIGNOFF PASS (28 checks)
+make_signoff_07,2026-12-25,curve_intersector,signoff,6.1,0,2.7,696,0,5961,35954,82bb04c,closed top SIGNOFF PASS (30 checks); workload power 337.5 mW
+make_signoff_07,2026-12-25,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,82bb04c,recovered tile SIGNOFF PASS with --release (29 checks)
+make_signoff_07,2026-12-25,curve_intersector_recovered,signoff (release),6.0,0,2.7,696,0,5961,35954,82bb04c,recovered top SIGNOFF PASS with --release (31 checks); workload power 330.5 mW; 19 of 19 own checks pass
+make_signoff_07,2026-12-25,curve_intersector_eco,signoff (release),4.8,0,2.4,,0,6063,36952,82bb04c,ECO'd top SIGNOFF PASS with --release (31 checks; record 17 of 17); ECO layout equal to eco_layout_24 byte for byte; project-checks-eco ran only the ECO's 7 checks (list read before the Makefile set it) and eco-frozen-check rebuilt the top and the ECO on the recovered tile's views and failed; run stopped at 06:09
+make_signoff_08,2026-12-25,both,signoff,,,,,,,,ece2c3f,release run from a fresh clone at ece2c3f; stopped after 23 min when the second fault of the ECO checks' rules was found
+eco_checks_02,2026-12-25,curve_intersector_eco,project checks,4.9,0,3.4,,,,36952,88ec327,make project-checks-eco on eco_layout_25 with the recovered stages dated after the closed ones: 25 of 25 checks pass (18 of release 1.1 with the recovered tile views in their recipes; the ECO's 7 with their bad inputs); nothing rebuilt; flat +4.9 ps setup SS; +3.4 ps hold FF
