@@ -695,6 +695,15 @@ RVT 83.6% in the top's own logic, the port registers lay within -20.6 and
 +18.9 ps of their mean, and flat timing gave +4.9 ps of setup at SS and
 +3.4 ps of hold at FF in functional mode.
 
+The first release run of 1.2 (make_signoff_07) showed that ``make
+project-checks-eco`` then ran only the ECO's own checks, and that the
+recovered tile's views, given to the checks under the name that the top's
+layout rules read, made them rebuild the top. With both mended, run
+eco_checks_02 (commit 88ec327) ran all 25 checks, release 1.1's 18 and the
+ECO's 7, on the same layout with the recovered stages dated after the
+closed ones, as in a fresh build: every check and every bad input passed
+and nothing was rebuilt.
+
 8. Checks of the Hit Counter ECO
 ================================
 

@@ -139,3 +139,4 @@ make_signoff_07,2026-12-25,curve_intersector_recovered,signoff (release),6.0,0,2
 make_signoff_07,2026-12-25,curve_intersector_eco,signoff (release),4.8,0,2.4,,0,6063,36952,82bb04c,ECO'd top SIGNOFF PASS with --release (31 checks; record 17 of 17); ECO layout equal to eco_layout_24 byte for byte; project-checks-eco ran only the ECO's 7 checks (list read before the Makefile set it) and eco-frozen-check rebuilt the top and the ECO on the recovered tile's views and failed; run stopped at 06:09
 make_signoff_08,2026-12-25,both,signoff,,,,,,,,ece2c3f,release run from a fresh clone at ece2c3f; stopped after 23 min when the second fault of the ECO checks' rules was found
 eco_checks_02,2026-12-25,curve_intersector_eco,project checks,4.9,0,3.4,,,,36952,88ec327,make project-checks-eco on eco_layout_25 with the recovered stages dated after the closed ones: 25 of 25 checks pass (18 of release 1.1 with the recovered tile views in their recipes; the ECO's 7 with their bad inputs); nothing rebuilt; flat +4.9 ps setup SS; +3.4 ps hold FF
+ci_09,2026-12-25,both,CI,,,,,,,,3b0b2b0,scripts/ci.sh in a fresh clone with an empty HOME on 8 threads beside the release run make_signoff_09; function checks in the background; 10 of 10 steps pass in 892 s
