@@ -702,7 +702,9 @@ layout rules read, made them rebuild the top. With both mended, run
 eco_checks_02 (commit 88ec327) ran all 25 checks, release 1.1's 18 and the
 ECO's 7, on the same layout with the recovered stages dated after the
 closed ones, as in a fresh build: every check and every bad input passed
-and nothing was rebuilt.
+and nothing was rebuilt. The release run of 1.2 (make_signoff_09, commit
+88ec327, a fresh build) then passed all 19 checks on the recovered layouts
+and all 25 on the ECO'd layout, each with its bad input.
 
 8. Checks of the Hit Counter ECO
 ================================

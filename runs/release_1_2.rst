@@ -274,17 +274,32 @@ release 1.1's. The ECO's checks then showed two faults of their make rules:
 
 The run was stopped during that rebuild. ``make_signoff_08`` (ece2c3f) was
 stopped after 23 minutes, when the second fault was found.
-``make_signoff_09`` runs from a fresh clone at 88ec327.
+``make_signoff_09`` ran from a fresh clone made at 88ec327 and not moved,
+from 06:12 to 08:52 (2 h 39 min), and ended with git status clean. It gave
+SIGNOFF PASS on the closed tile (28 checks) and top (30), on the recovered
+tile (29) and top (31) with ``--release``, and on the ECO'd top with
+``--release`` (31 checks, record 17 of 17). All 19 own checks passed on the
+recovered layouts, and all 25 on the ECO'd layout: release 1.1's 18 with
+the recovered tile's views, and the ECO's 7 (the equivalence proof, with
+registers free and ``scan_en`` and ``test_mode`` at 0, EQUIVALENT; change
+counts with 100% of the base kept; tile view checksums and frozen
+sources; frozen list; the control unit test), each with its bad input.
+The base and recovered layouts of the top equalled make_signoff_06's byte
+for byte, and the ECO's layout eco_layout_24's, so the figures of sections
+3 to 5 are the release's: +4.8 ps setup at SS and +2.4 ps hold at FF,
+330.6 mW, 420.4 uW of leakage at SS in the top's own logic, RVT 83.6% and
+SLVT 7.2%, flat timing +4.9 ps at SS and +3.4 ps hold at FF. In the same
+tree, ``make handoff-eco`` built the ECO'd top's hand-off views and read
+them back, and ``make handoff-faults-eco`` failed each planted fault (run
+``handoff_eco_02``). Release 1.2 is declared at 88ec327.
 
 7. Not Checked or Failed
 ========================
 
-- Release 1.2 is not declared: no release run has passed every check at
-  one commit (section 6). The hand-off views of the ECO'd top were
-  built and read back by ``make handoff-eco`` (run ``handoff_eco_01``), and
-  ``make handoff-faults-eco`` failed each planted fault. The ECO'd top's sign-off and checks ran on a copy of the
-  build of make_signoff_06, whose design and flow files equal release
-  1.1's, with the stages' dates set so that make rebuilt only the ECO.
+- The runs that shaped the ECO (eco_layout_19 to eco_layout_25,
+  eco_signoff_01, eco_checks_01 and _02, handoff_eco_01) ran on a copy of
+  the build of make_signoff_06, whose stages carry one date; that copy
+  hid the second fault of section 6, which only a fresh build showed.
 - The cone comparison judges points of more than 24 leaves on random
   patterns; the equivalence proof of the whole netlist stands behind it.
 - A mutant that samples ``HIT_COUNT`` one edge early (the pending select
@@ -293,8 +308,7 @@ stopped after 23 minutes, when the second fault was found.
   value within an access. The test of ``control`` alone fails on both
   since commit 951fa07 (``make eco-faults``, run ``eco_faults_02``): it
   reads with a hit pulse pending at the sample edge right after reset and
-  at the wrap. The release run judged the test before that step, which
-  failed only on the saturating counter. Bits 14 to 31 of the counter are
+  at the wrap, and the release run judged it so. Bits 14 to 31 of the counter are
   shown by the same test, since the bench's runs reach about 8,250 hits.
 - The router moved the wires of 1,022 held nets beside the changed ones
   (second review, eco_layout_23); their timing is judged by sign-off only.

@@ -140,3 +140,9 @@ make_signoff_07,2026-12-25,curve_intersector_eco,signoff (release),4.8,0,2.4,,0,
 make_signoff_08,2026-12-25,both,signoff,,,,,,,,ece2c3f,release run from a fresh clone at ece2c3f; stopped after 23 min when the second fault of the ECO checks' rules was found
 eco_checks_02,2026-12-25,curve_intersector_eco,project checks,4.9,0,3.4,,,,36952,88ec327,make project-checks-eco on eco_layout_25 with the recovered stages dated after the closed ones: 25 of 25 checks pass (18 of release 1.1 with the recovered tile views in their recipes; the ECO's 7 with their bad inputs); nothing rebuilt; flat +4.9 ps setup SS; +3.4 ps hold FF
 ci_09,2026-12-25,both,CI,,,,,,,,3b0b2b0,scripts/ci.sh in a fresh clone with an empty HOME on 8 threads beside the release run make_signoff_09; function checks in the background; 10 of 10 steps pass in 892 s
+make_signoff_09,2026-12-25,triangle_tile,signoff,27.7,0,5.3,0,0,4267,30010,88ec327,make signoff RECOVERY_SIGNOFF_FLAGS=--release from a fresh clone at 88ec327 (not moved; git status clean at the end; 2 h 39 min); closed tile SIGNOFF PASS (28 checks)
+make_signoff_09,2026-12-25,curve_intersector,signoff,6.1,0,2.7,696,0,5961,35954,88ec327,closed top SIGNOFF PASS (30 checks); workload power 337.5 mW; layout equal to make_signoff_06's byte for byte
+make_signoff_09,2026-12-25,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,88ec327,recovered tile SIGNOFF PASS with --release (29 checks)
+make_signoff_09,2026-12-25,curve_intersector_recovered,signoff (release),6.0,0,2.7,696,0,5961,35954,88ec327,recovered top SIGNOFF PASS with --release (31 checks); workload power 330.5 mW; 19 of 19 own checks pass
+make_signoff_09,2026-12-25,curve_intersector_eco,signoff (release),4.8,0,2.4,,0,6063,36952,88ec327,ECO'd top SIGNOFF PASS with --release (31 checks; record 17 of 17); ECO layout equal to eco_layout_24's byte for byte; 25 of 25 checks on the ECO'd layout with their bad inputs; flat +4.9 ps setup SS and +3.4 ps hold FF; eqcheck EQUIVALENT; release 1.2 declared
+handoff_eco_02,2026-12-25,both,hand-off,,,,,,,,88ec327,make handoff-eco in the tree of make_signoff_09: stream and model checks pass and every view reads back (worst setup +4.8 ps SS and hold +2.4 ps FF in the read-back); make handoff-faults-eco fails each planted fault; 10 min; git status clean after
