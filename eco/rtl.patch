@@ -22,6 +22,77 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    assign mapped       = (word == WORD_ID) | (word == WORD_CTRL) | (word == WORD_STATUS) | counter_word;
    assign writable     = word == WORD_CTRL;
  
+@@ -127,22 +129,31 @@
+   assign error      = ~mapped | (apb_pwrite & ~writable) | (~apb_pwrite & counter_word & compute_reset_sync);
+   assign write_done = apb_psel & apb_penable & apb_pready & apb_pwrite & ~apb_pslverr;
+ 
++  // A counter read ends on the synchronized acknowledge, or on the compute
++  // domain's reset
++  logic count_done;
++
++  assign count_done = waiting_q & (compute_reset_sync | (count_request & ack_sync));
++
+   always_ff @(posedge pclk) begin
+     if (!ready_rst_n) begin
+       apb_pready <= 1'b0;
+     end else begin
+-      apb_pready <= rst_n & ((immediate & ~waiting_q) | (waiting_q & (compute_reset_sync | (count_request & ack_sync))));
++      apb_pready <= rst_n & ((immediate & ~waiting_q) | count_done);
+     end
+   end
+ 
++  // count_value is read only at the edge that raises pready, where the
++  // synchronized acknowledge holds it still. Through the wait states the
++  // outputs keep the last transfer's values.
+   always_ff @(posedge pclk) begin
+     if (!rst_n) begin
+       apb_pslverr <= 1'b0;
+       apb_prdata  <= 32'd0;
+-    end else if (waiting_q) begin
++    end else if (count_done) begin
+       apb_pslverr <= compute_reset_sync;
+       apb_prdata  <= compute_reset_sync ? 32'd0 : count_value;
+-    end else if (immediate) begin
++    end else if (immediate & ~waiting_q) begin
+       apb_pslverr <= error;
+       apb_prdata  <= (error | apb_pwrite) ? 32'd0 : read_value;
+     end
+@@ -154,20 +165,31 @@
+ 
+   // A request starts only when the acknowledge of the last one has fallen,
+   // which also covers a handshake that a reset abandoned
++  logic count_start;
++
++  assign count_start = start & ~apb_pwrite & counter_word & ~compute_reset_sync;
++
+   always_ff @(posedge pclk) begin
+     if (!rst_n) begin
+       waiting_q     <= 1'b0;
+       count_request <= 1'b0;
+-      count_select  <= 2'd0;
+     end else if (waiting_q) begin
+-      if (compute_reset_sync || (count_request && ack_sync)) begin
++      if (count_done) begin
+         waiting_q     <= 1'b0;
+         count_request <= 1'b0;
+       end else if (!count_request && !ack_sync && ready_rst_n) begin
+         count_request <= 1'b1;
+       end
+-    end else if (start && !apb_pwrite && counter_word && !compute_reset_sync) begin
+-      waiting_q    <= 1'b1;
++    end else if (count_start) begin
++      waiting_q <= 1'b1;
++    end
++  end
++
++  // count_select has no reset. An APB reset that abandons a read leaves it
++  // as it was, since the clk side may still sample under the request that
++  // the reset cleared.
++  always_ff @(posedge pclk) begin
++    if (rst_n && !waiting_q && count_start) begin
+       count_select <= 2'(word - WORD_JOB_COUNT);
+     end
+   end
 diff -ruN a/rtl/control.sv b/rtl/control.sv
 --- a/rtl/control.sv
 +++ b/rtl/control.sv
@@ -41,7 +112,7 @@ diff -ruN a/rtl/control.sv b/rtl/control.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -69,6 +71,22 @@
+@@ -69,12 +71,31 @@
      end
    end
  
@@ -64,7 +135,24 @@ diff -ruN a/rtl/control.sv b/rtl/control.sv
    // ==========================================================================
    // Counter read handshake
    // ==========================================================================
-@@ -92,7 +110,8 @@
+ 
+   // Four-phase: the selected counter is sampled at the edge that raises the
+-  // acknowledge, and held until the next request
++  // acknowledge, and held until the next request. A compute reset drops the
++  // acknowledge before the pclk side sees it fall, so neither the sample nor
++  // the acknowledge moves while compute_reset is 1, and a read that ends on
++  // the stale acknowledge takes a value that stands still.
+   logic        request;
+   logic        sample;
+   logic        hold_clk;
+@@ -86,13 +107,14 @@
+     .data_out (request)
+   );
+ 
+-  assign sample = request & ~count_ack;
++  assign sample = request & ~count_ack & ~compute_reset;
+ 
+   always_comb begin
      unique case (count_select)
        2'd0:    selected_count = job_count_q;
        2'd1:    selected_count = result_count_q;
@@ -72,6 +160,15 @@ diff -ruN a/rtl/control.sv b/rtl/control.sv
 +      2'd2:    selected_count = fill_count_q;
 +      default: selected_count = hit_taken ? hit_count_next_q : hit_count_q;
      endcase
+   end
+ 
+@@ -111,7 +133,7 @@
+     if (!rst_n) begin
+       count_ack <= 1'b0;
+     end else begin
+-      count_ack <= request;
++      count_ack <= request & ~compute_reset;
+     end
    end
  
 diff -ruN a/rtl/curve_intersector.sv b/rtl/curve_intersector.sv

@@ -15,9 +15,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  3.2 Port Rules
  --------------
  
-@@ -171,7 +178,8 @@
- - ``apb_prdata`` and ``apb_pslverr`` are unchanged by every edge at which
-   ``apb_psel`` is low, once ``presetn`` has been high for eight edges
+@@ -168,10 +175,13 @@
+   ``apb_pslverr`` comes with ``apb_prdata`` of 0 for unmapped addresses,
+   writes to read-only registers and counter reads that see the compute
+   reset, and ``apb_pready`` is low from the fifth edge of an APB reset
+-- ``apb_prdata`` and ``apb_pslverr`` are unchanged by every edge at which
+-  ``apb_psel`` is low, once ``presetn`` has been high for eight edges
++- ``apb_prdata`` and ``apb_pslverr`` change only at an edge that raises
++  ``apb_pready`` in a transfer, so they hold between transfers and in the
++  wait states of a counter read, once ``presetn`` has been high for eight
++  edges
  - a counter read returns a value that the counter held at some edge during
 -  the access
 +  the access, and a read at rest returns the exact count, ``HIT_COUNT``
@@ -25,7 +32,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  3.3 Runs
  --------
-@@ -194,7 +202,8 @@
+@@ -194,7 +204,8 @@
     * - ``+test=anyhit +seed=2``
       - Any-hit jobs with 0, 1 and 16 hits (folded quads stacked across one
         axis) under stretches of up to 200 cycles of ``res_ready`` low, mixed
@@ -35,7 +42,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         (section 2) at one triangle number of every block, with distinct
         segment indices and the vertices rotated from block to block, so every
         vertex of a case takes every place at every tile index, and an any-hit
-@@ -204,7 +213,9 @@
+@@ -204,7 +215,9 @@
         swaps between two versions that differ in both halves, so a job that
         saw half a fill fails. The run counts fills that meet a job at its
         own edge, and fills in the cycle before a job, and fails if either
@@ -46,7 +53,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=phases +seed=4``
       - Jobs offered on both phases after idle gaps of up to 40 cycles, with
         random and long stretches of result backpressure
-@@ -220,16 +231,30 @@
+@@ -220,16 +233,30 @@
         read-only register, counters in traffic and at rest, ``STALL`` set in
         traffic (jobs stop, jobs in flight finish, fills go on), ``STATUS``
         idle, stalled and in reset, counter reads in a compute reset, and the
@@ -80,12 +87,17 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=reset_both +seed=9``, random start
       - Both resets together at their minimum lengths, from the random start
         and 10 times in traffic, at the same instant or apart, with accesses in
-@@ -238,10 +263,10 @@
+@@ -238,10 +265,15 @@
       - A counter read with a reset asserted at each of 30 ``clk`` cycles
         from the start of its access phase, for ``rst_n``, ``presetn`` and
         both, then a ``STALL`` write with a reset at each of 12 cycles around
 -       its completion
-+       its completion. The four counters take the steps in turn
++       its completion. The four counters take the steps in turn. Then
++       ``JOB_COUNT`` is read after a few jobs, with ``rst_n`` at its minimum
++       length asserted at each ``clk`` cycle from the read's setup phase
++       until the read completes ahead of it. Each read follows a read of
++       ``FILL_COUNT`` with another value, and must end with ``apb_pslverr``
++       and 0 or with the count from before the reset
     * - ``+test=mixed +seed=11``, ``+test=mixed +seed=12``
       - Random jobs, fills, leaves rebuilt in traffic, backpressure, stalls,
 -       resets and register reads
@@ -93,7 +105,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  3.4 Figures
  -----------
-@@ -278,7 +303,7 @@
+@@ -278,7 +310,7 @@
       +verilator+rand+reset+2 +verilator+seed+10 +period_ns=0.909
  
  The block bench takes a few minutes to build and its twelve runs about
@@ -102,7 +114,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  other tool commands (see ``tools/README.rst``).
  
  5. Limits
-@@ -309,3 +334,16 @@
+@@ -309,3 +341,16 @@
         edges after the release, so it too sees the pointer at 0. The pointer
         is read only behind a write, and in test mode every entry loads on
         every cycle.
@@ -305,7 +317,39 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
      endcase
    endtask
  
-@@ -1490,6 +1539,8 @@
+@@ -870,17 +919,24 @@
+     apb_write(REG_CTRL, {31'(rand32()), value}, 4'h1 | 4'(rand32()));
+   endtask
+ 
+-  // Read data and error hold between transfers: an edge at which apb_psel
+-  // is low leaves them as they were. The count of settled edges skips the
+-  // APB reset, which clears them whatever apb_psel does.
++  // Read data and error change only at the edge that raises apb_pready, so
++  // they hold the last completed transfer's values between transfers and in
++  // the wait states of a counter read. The count of settled edges skips the
++  // APB reset, which clears them whatever the port does.
+   logic          apb_psel_seen = 1'b0;
+   int            apb_settled_edges = 0;
+ 
+   always @(negedge pclk) begin
+-    if (judge_apb && apb_settled_edges >= APB_SETTLE_PCLKS && apb_psel_seen === 1'b0 &&
+-        (apb_prdata !== apb_prdata_seen || apb_pslverr !== apb_pslverr_seen))
+-      report_error($sformatf("apb_prdata %h and apb_pslverr %b changed between transfers, from %h and %b",
+-                             apb_prdata, apb_pslverr, apb_prdata_seen, apb_pslverr_seen));
++    if (judge_apb && apb_settled_edges >= APB_SETTLE_PCLKS &&
++        (apb_prdata !== apb_prdata_seen || apb_pslverr !== apb_pslverr_seen)) begin
++      if (apb_psel_seen !== 1'b1)
++        report_error($sformatf("apb_prdata %h and apb_pslverr %b changed between transfers, from %h and %b",
++                               apb_prdata, apb_pslverr, apb_prdata_seen, apb_pslverr_seen));
++      else if (apb_pready_seen !== 1'b0 || apb_pready !== 1'b1)
++        report_error($sformatf("apb_prdata %h and apb_pslverr %b changed with apb_pready %b to %b, from %h and %b",
++                               apb_prdata, apb_pslverr, apb_pready_seen, apb_pready, apb_prdata_seen,
++                               apb_pslverr_seen));
++    end
+     apb_settled_edges = presetn ? apb_settled_edges + 1 : 0;
+     apb_psel_seen     = apb_psel;
+     apb_pready_seen   = apb_pready;
+@@ -1490,6 +1546,8 @@
      apb_read(REG_FILL_COUNT, value);
      if (value !== 32'(fills_accepted))
        report_error($sformatf("FILL_COUNT %0d, expected %0d", value, fills_accepted));
@@ -314,7 +358,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
    endtask
  
    task automatic check_one_counter(int which);
-@@ -1504,10 +1555,14 @@
+@@ -1504,10 +1562,14 @@
          apb_read(REG_RESULT_COUNT, value);
          count = results_taken;
        end
@@ -330,7 +374,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
      endcase
      if (value !== 32'(count)) report_error($sformatf("counter %0d read %0d, expected %0d", which, value, count));
    endtask
-@@ -1591,6 +1646,7 @@
+@@ -1591,6 +1653,7 @@
    // then searched corners of the tile arithmetic at every tile index
    task automatic test_anyhit();
      logic [287:0] searched [$];
@@ -338,7 +382,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
      int           want;
      for (int slot = 0; slot < 8; slot++) begin
        if (slot < 4) stimulus::build_stack(slot, 1'b1, slot == 1, 100);
-@@ -1618,7 +1674,9 @@
+@@ -1618,7 +1681,9 @@
      res_mode = RES_RANDOM;
      res_percent = 50;
      random_jobs(120, 0, 8, 50, 4);
@@ -348,7 +392,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
  
      // Searched corners at every tile index, four hits a job
      for (int which = 0; which < SEARCHED_CASES; which++)
-@@ -1641,6 +1699,8 @@
+@@ -1641,6 +1706,8 @@
    // cycles moves the fills to the other phase of the job slot.
    task automatic test_fills();
      logic [511:0] version [32][2];
@@ -357,7 +401,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
      for (int slot = 0; slot < 8; slot++) stimulus::build_stack(slot, slot % 2 == 0, 1'b0, 100);
      wait_ports_empty();
      for (int slot = 0; slot < 8; slot++) begin
-@@ -1660,6 +1720,24 @@
+@@ -1660,6 +1727,24 @@
        end
        wait_idle();
      end
@@ -382,7 +426,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
      $display("fills at a job's edge to its slot %0d, fills just before a job %0d", fill_same_edge,
               fill_edge_before);
      if (fill_same_edge == 0) report_error("no fill met a job to its slot at the same edge");
-@@ -1724,6 +1802,65 @@
+@@ -1724,6 +1809,65 @@
      check_counters_exact();
    endtask
  
@@ -448,7 +492,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
    // Registers, errors, counters and the stall
    task automatic test_apb();
      logic [31:0] value;
-@@ -1753,7 +1890,7 @@
+@@ -1753,7 +1897,7 @@
        logic [11:0] address;
        case (k)
          0:       address = 12'h00C;
@@ -457,7 +501,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
          2:       address = 12'h020;
          3:       address = 12'h100;
          4:       address = 12'hFFC;
-@@ -1770,6 +1907,7 @@
+@@ -1770,6 +1914,7 @@
      apb_write(REG_JOB_COUNT, rand32());
      apb_write(REG_RESULT_COUNT, rand32());
      apb_write(REG_FILL_COUNT, rand32());
@@ -465,7 +509,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
      apb_read(REG_ID, value);
      check_counters_exact();
  
-@@ -1778,17 +1916,20 @@
+@@ -1778,17 +1923,20 @@
      res_percent = 60;
      random_jobs(600, 0, 8, 10, 3);
      for (int n = 0; n < 200; n++) stimulus::queue_fill(rand_range(0, 31), intended[rand_range(0, 31)], rand_range(0, 6));
@@ -488,7 +532,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
      // STALL set mid-traffic: new jobs stop, jobs in flight finish, fills go on
      res_mode = RES_ALWAYS;
      random_jobs(400, 0, 8, 5, 0);
-@@ -1816,6 +1957,7 @@
+@@ -1816,6 +1964,7 @@
      check_status(STATUS_RESET);
      apb_read(REG_JOB_COUNT, value);
      apb_read(REG_FILL_COUNT, value);
@@ -496,7 +540,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
      apb_read(REG_CTRL, value);
      apb_write(REG_CTRL, 32'h1, 4'h1);
      compute_reset_end();
-@@ -1841,7 +1983,7 @@
+@@ -1841,7 +1990,7 @@
      if (round % 3 == 2) begin
        @(posedge pclk);
        fork
@@ -505,7 +549,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
          begin
            #(rand_between(0.0, 20.0));
            pulse_compute_reset(compute_reset_ns());
-@@ -1861,7 +2003,7 @@
+@@ -1861,7 +2010,7 @@
        begin
          case (round % 4)
            0: apb_read(REG_ID, value);
@@ -514,7 +558,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
            2: apb_write(REG_CTRL, 32'h0);
            default: apb_read(REG_STATUS, value);
          endcase
-@@ -1884,7 +2026,7 @@
+@@ -1884,7 +2033,7 @@
      if (round % 3 == 0) begin
        @(posedge pclk);
        fork
@@ -523,7 +567,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
          begin
            #(rand_between(0.0, 25.0));
            pulse_apb_reset(apb_reset_ns());
-@@ -1895,7 +2037,7 @@
+@@ -1895,7 +2044,7 @@
        pulse_apb_reset(apb_reset_ns());
      end
      case (round % 4)
@@ -532,7 +576,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
        1: apb_read(REG_ID, value);
        2: apb_write(REG_CTRL, 32'h0);
        default: begin
-@@ -1931,7 +2073,7 @@
+@@ -1931,7 +2080,7 @@
        begin
          case (round % 3)
            0: apb_read(REG_ID, value);
@@ -541,7 +585,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
            default: apb_write(REG_CTRL, 32'h0);
          endcase
        end
-@@ -1941,6 +2083,46 @@
+@@ -1941,6 +2090,46 @@
      check_idle_status();
    endtask
  
@@ -588,7 +632,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
    // rst_n alone from a random start, then presetn alone, then in traffic
    task automatic test_reset_compute();
      presetn = 1'b1;
-@@ -1957,6 +2139,7 @@
+@@ -1957,6 +2146,7 @@
      wait_idle();
      check_counters_exact();
      for (int round = 0; round < 12; round++) compute_reset_in_traffic(round);
@@ -596,7 +640,81 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
  
      // STALL holds across a compute reset
      set_stall(1'b1);
-@@ -2016,7 +2199,7 @@
+@@ -2001,6 +2191,73 @@
+     for (int round = 0; round < 10; round++) both_resets_in_traffic(round);
+   endtask
+ 
++  // JOB_COUNT read over a compute reset of the minimum length, asserted one
++  // clk cycle later at each step from the setup phase until the read
++  // completes ahead of it. The read must end with an error and 0, or with
++  // the count from before the reset. FILL_COUNT is read just before with
++  // another value, so read data that moves in a wait state shows.
++  task automatic count_read_over_reset();
++    logic [31:0] rdata;
++    logic        error;
++    bit          done;
++    int          jobs;
++    int          count;
++    int          steps;
++    int          with_error;
++    int          with_count;
++    real         read_end;
++    real         reset_start;
++    steps       = 0;
++    with_error  = 0;
++    with_count  = 0;
++    read_end    = 0.0;
++    reset_start = 0.0;
++    for (int step = 0; step <= int'((COUNTER_WAIT_LIMIT + 2) * PCLK_PERIOD_NS / period_ns); step++) begin
++      steps++;
++      jobs = rand_range(1, 4);
++      for (int n = 0; n < jobs; n++) stimulus::queue_job(stimulus::any_job(rand_range(0, 3), 1'b0));
++      for (int n = jobs + rand_range(1, 3); n > 0; n--)
++        stimulus::queue_fill(rand_range(0, 15), intended[rand_range(0, 15)]);
++      wait_idle(10);
++      check_one_counter(2);
++      count = jobs_accepted;
++
++      @(posedge pclk);
++      fork
++        begin
++          apb_access(1'b0, REG_JOB_COUNT, 32'(rand32()), 4'(rand32()), rdata, error, done);
++          read_end = $realtime;
++        end
++        begin
++          #(PCLK_PERIOD_NS + DRIVE_SKEW_NS + (step + 0.3) * period_ns);
++          compute_reset_begin();
++          reset_start = $realtime;
++          #(compute_reset_ns());
++          compute_reset_end();
++        end
++      join
++
++      if (!done) begin
++        report_error($sformatf("JOB_COUNT read with a compute reset %0d cycles in did not complete", step));
++      end else if (error === 1'b1) begin
++        with_error++;
++        if (rdata !== 32'd0)
++          report_error($sformatf("JOB_COUNT read error with prdata %h, compute reset %0d cycles in", rdata, step));
++      end else if (rdata !== 32'(count)) begin
++        report_error($sformatf("JOB_COUNT read %0d with a compute reset %0d cycles in, expected %0d or an error",
++                               rdata, step, count));
++      end else begin
++        with_count++;
++      end
++      wait_idle(10);
++      check_one_counter(0);
++      if (reset_start > read_end) break;
++    end
++    $display("JOB_COUNT over a compute reset at %0d steps: %0d errors, %0d counts from before the reset", steps,
++             with_error, with_count);
++    if (reset_start < read_end) report_error("no JOB_COUNT read completed ahead of its compute reset");
++  endtask
++
+   // Resets at each clk cycle of a counter read and of a STALL write. The
+   // access phase starts two pclk cycles after the edge that the loop waits
+   // for, and a write completes one cycle later, so the steps start there.
+@@ -2016,7 +2273,7 @@
          stimulus::queue_fill(rand_range(0, 15), intended[rand_range(0, 15)]);
          @(posedge pclk);
          fork
@@ -605,7 +723,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
            begin
              #(2.0 * PCLK_PERIOD_NS + (step - 2 + 0.3) * period_ns);
              case (kind)
-@@ -2027,7 +2210,7 @@
+@@ -2027,7 +2284,7 @@
            end
          join
          wait_idle(10);
@@ -614,7 +732,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
        end
      end
  
-@@ -2051,7 +2234,7 @@
+@@ -2051,9 +2308,11 @@
            report_error("job accepted after a compute reset with STALL set");
          set_stall(1'b0);
          wait_idle(10);
@@ -622,8 +740,12 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
 +        check_one_counter(step % 4);
        end
      end
++
++    count_read_over_reset();
    endtask
-@@ -2094,9 +2277,10 @@
+ 
+   // Everything at random
+@@ -2094,9 +2353,10 @@
            set_stall(1'b0);
          end
          3, 4: begin
@@ -635,7 +757,7 @@ diff -ruN a/tb/curve_intersector_tb.sv b/tb/curve_intersector_tb.sv
          default: ;
        endcase
        wait_ports_empty();
-@@ -2122,7 +2306,9 @@
+@@ -2122,7 +2382,9 @@
        job_history[k]    = 0;
        result_history[k] = 0;
        fill_history[k]   = 0;
