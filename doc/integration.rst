@@ -384,6 +384,11 @@ centre of the south edge (section 3). ``clk`` reaches the top's registers,
 the 16 tile clock pins and the eight SRAM clock pins through one balanced
 tree. ``pclk`` reaches only the APB logic.
 
+Either clock may run below its rated frequency, provided ``pclk`` is no
+faster than ``clk`` (Interface, Ports). Outside a reset (section 6),
+``pclk`` may stop between APB transfers, and ``clk`` while no job, result or
+fill is under way and no counter read is waiting.
+
 5.2 Insertion Delay
 -------------------
 
@@ -439,10 +444,10 @@ timing models state them as arcs from the clock pin.
 =========
 
 Each reset may be driven from any source, since both of its edges pass
-through the block's own synchronizer of three flip-flops. The domain's
-clock must run during its reset, and both clocks must run during a reset of
-the compute domain, since the APB domain sees it through a synchronizer.
-The minimum lengths are listed below (Interface, Reset).
+through the block's own synchronizer of three flip-flops. Both clocks must
+run during either reset, since each reset clears a handshake whose other
+side lies in the other domain. The minimum lengths are listed below
+(Interface, Reset).
 
 .. list-table::
    :header-rows: 1

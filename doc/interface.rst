@@ -170,6 +170,10 @@ The ports of ``curve_intersector`` are listed below. ``NUM_TILES`` is 16.
      - both
      - Scan chain outputs
 
+Either clock may run below its rated frequency, provided ``pclk`` is no
+faster than ``clk``. The ``STATUS`` lag of three ``pclk`` cycles and the
+figures of a counter read assume it.
+
 The scan chains are stitched in layout. The RTL ties ``scan_out`` low and
 leaves ``scan_in`` unread. The chain count N is given in the specification
 (Scan).
@@ -378,7 +382,8 @@ first edge after the compute domain leaves reset. ``job_ready`` is low:
 - while the compute domain is in reset, and for the cycle before the internal
   reset asserts (section 6),
 - while the stall bit ``CTRL.STALL`` is 1, as seen in the ``clk`` domain,
-- while the results queued plus the nearest-hit jobs in flight would reach 16,
+- while the results queued plus the jobs in flight, as they stood two edges
+  before the acceptance edge, are 16,
 - from the acceptance of an any-hit job until its end record has entered the
   result queue.
 
@@ -414,22 +419,26 @@ returns undefined vertex data (the result is then defined by the data read).
 16 results. While ``res_ready`` is low, results wait in the queue, and once it
 fills, the job port stops accepting jobs (section 4.1). No result is ever
 dropped. An any-hit job moves one record at a time into the queue and waits
-for a free entry. While ``res_ready`` is high, the records of an any-hit job
-leave at a rate of at least one every two cycles.
+for a free entry. With the queue free, the records of an any-hit job with h
+hits enter it one per cycle. The first is offered on ``res_valid`` after
+edge 42 and the end record after edge 42 + h. While ``res_ready`` is high,
+the records of an any-hit job leave at a rate of at least one every two
+cycles.
 
 5. Registers
 ============
 
 The APB4 port has no wait states, except for reads of the counters, which cross
 into the ``clk`` domain and complete when their value returns (about 4 ``pclk``
-and 4 ``clk`` cycles), and for an access whose setup phase fell inside the APB
-domain's reset, which is answered from its access phase after the reset ends. ``apb_pslverr`` is raised, with ``apb_prdata`` of 0,
+and 4 ``clk`` cycles), and for an access that starts before the end of an APB
+domain reset (section 6). ``apb_pslverr`` is raised, with ``apb_prdata`` of 0,
 for an unmapped address, a write to a read-only register, and a counter read
 while the compute domain is in reset. A write with ``apb_pstrb[0]`` low leaves
 ``CTRL`` unchanged. ``apb_pprot`` is ignored. Registers are 32 bits wide, and
 unlisted bits read 0. Outside an APB domain reset, ``apb_prdata`` and
-``apb_pslverr`` change only at edges at which ``apb_psel`` is high, so between
-transfers they hold the values of the last completed transfer.
+``apb_pslverr`` change only at the ``pclk`` edge that raises ``apb_pready``.
+During the wait states of a counter read, and between transfers, they keep
+the values of the last completed transfer.
 
 The registers are listed below.
 
@@ -484,8 +493,10 @@ The registers are listed below.
        any-hit job count. A miss and an end record do not.
 
 ``STATUS`` bits 0 and 1 are synchronized from the ``clk`` domain and lag it by
-up to three ``pclk`` cycles. ``STATUS`` reads 0x4 while the compute domain is
-in reset, and bit 2 falls within three ``pclk`` cycles of its release. The
+up to three ``pclk`` cycles. Bit 2 rises within three ``pclk`` cycles of the
+compute domain's internal reset asserting and falls within three of its
+release, counted from the ``clk`` edge at which the domain's flip-flops enter
+or leave reset. While bit 2 is 1, ``STATUS`` reads 0x4. The
 ``STATUS`` bits are not reset by ``presetn``, since they show the state of the
 other domain. The counters are reset by ``rst_n`` only. Setting
 ``STALL`` stops new jobs within four ``clk`` cycles of the APB write's
@@ -494,15 +505,19 @@ completion. A job whose transfer is already under way is not affected.
 A counter value is sampled in the ``clk`` domain at a single edge, so the
 four counters are each exact but may be sampled at different edges. A counter
 read during which the ``pclk`` side sees the compute domain in reset, at any
-edge of the access, completes with ``apb_pslverr`` and ``apb_prdata`` of 0.
-Any other counter read returns the value sampled at one edge.
+edge of the access up to the one that raises ``apb_pready``, completes with
+``apb_pslverr`` and ``apb_prdata`` of 0.
+Any other counter read returns the counter's value at one ``clk`` edge at
+which the compute domain was out of reset, between the read's setup phase and
+its completion.
 
 ``HIT_COUNT`` counts a hit at the edge that transfers it. A read whose
 sample edge is that edge returns the count without the record, and a read
-sampled at any later edge includes it. ``RESULT_COUNT`` counts each transfer
-one edge later, so just after a hit leaves, ``HIT_COUNT`` already includes
-it and ``RESULT_COUNT`` does not yet. A hit whose transfer is still pending
-at a reset of the compute domain is not counted.
+sampled at any later edge includes it. ``JOB_COUNT``, ``FILL_COUNT`` and
+``RESULT_COUNT`` count each transfer one edge after it, so just after a hit
+leaves, ``HIT_COUNT`` already includes it and ``RESULT_COUNT`` does not yet.
+A hit whose transfer is still pending at a reset of the compute domain is not
+counted.
 
 Release 1.2 adds ``HIT_COUNT`` and sets the version in ``ID`` to 2. In
 release 1.1 ``ID`` reads 0x43495501 and 0x01C is unmapped.
@@ -515,8 +530,8 @@ stages on the domain's own clock, so every flip-flop of a domain enters and
 leaves reset at the same edge. Neither reset is applied asynchronously to any
 flip-flop.
 
-The minimum reset lengths are listed below. The clock of the domain must run
-during reset.
+The minimum reset lengths are listed below. Both clocks must run during
+either reset.
 
 .. list-table::
    :header-rows: 1
@@ -541,18 +556,26 @@ that was accepted is written, including one accepted at the last edge before
 and the pending fill does not wait for one. ``job_ready`` and ``fill_ready``
 fall one cycle before the internal reset asserts, so no transfer is accepted
 while the logic behind it is in reset. A job accepted at the edge at which
-``job_ready`` falls is discarded by the reset. Results may still transfer
-until the internal reset asserts. The first job and the first fill can be
-accepted in the second cycle after the internal reset releases. The counters
-return to 0. ``CTRL`` keeps its value, and the stall that it sets holds across
-the reset, because the synchronizer stages of a crossing have no reset and
-carry the other domain's value at the release. An APB access to a counter
-during the reset completes with ``apb_pslverr``.
+``job_ready`` falls is discarded by the reset. The counters return to 0.
+``CTRL`` keeps its value, and the stall that it sets holds across the reset,
+because the synchronizer stages of a crossing have no reset and carry the
+other domain's value at the release. An APB access to a counter during the
+reset completes with ``apb_pslverr``.
+
+At the ports, a compute reset is timed in ``clk`` edges counted from the
+first that samples ``rst_n`` at its new level (edge 1). After ``rst_n`` falls,
+a job or fill can still transfer up to edge 3 and a result up to edge 4, and
+``job_ready`` and ``fill_ready`` are low from edge 4. After ``rst_n`` rises,
+the first job or fill can transfer at edge 5.
 
 A reset of the APB domain alone (``presetn``) returns ``CTRL`` to 0, so a
 stall ends, and abandons a counter read in progress. The compute domain goes
-on working. The first APB access after the release completes normally,
-including a counter read, whose handshake waits for the other side to settle.
+on working. Counting ``pclk`` edges from the first that samples ``presetn``
+high (edge 1), an access whose setup phase is sampled before edge 4 completes
+at edge 5 with wait states, and one whose setup phase is sampled at edge 4 or
+later has none. A counter read takes the wait states of its handshake
+instead. The handshake waits for the other side to settle, so the first
+counter read after the release also completes normally.
 
 Both resets together leave the block as after power-up, except for the block
 buffer, which keeps its contents.
@@ -567,3 +590,7 @@ asserted. From the fourth edge on, every ready output is low.
 In shift mode, ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns,
 and each chain shifts one bit per edge of its clock. The chains are listed in
 the specification (Scan). In functional mode both are 0.
+
+In shift, the fill registers drive the SRAMs' write enables, so a scan can
+write the block buffer, which no reset clears. After test mode, both resets
+must be applied and the block buffer written again before functional use.

@@ -141,9 +141,18 @@ LSB of \|V\|/D and \|W\|/D. A weight of 1 saturates to 0xFFFF.
 
 Every narrowing rounds to nearest even, but the exact quotient T/det is never
 formed, so t is not the correctly rounded value of Sz 2^(leaf_scale - 3)
-T / det. It lies within 2 units in the last place of it. Correct rounding
-would need a remainder check and a second product on the longest chain of the
-tile, and the model defines the result bit for bit either way.
+T / det. It differs from that value by less than 3.5 units in the last place
+of t (ulp). The relative errors add. m and Tn round by up to 2^-24 each. The
+residual 1 - m r0 is under 2^-13.7 for every m, so s lies within
+2^-27.4 + 2^-27 + 2 (2^-27 + 2^-26) < 2^-24 of Tn/m, from the residual
+squared, the rounding of e, and the roundings of rne(Tn r0, 14) and s, the
+last two doubled because Tn/m is above 1/2. A relative error under
+3 x 2^-24 is under 3 ulp of a 24-bit mantissa, and the final rounding adds
+half an ulp. The bound holds where the exponent rule of section 3.5 neither
+saturates nor flushes. A result within the bound of 2^-126 can flush to
+zero, and one near the largest finite value can saturate. Correct rounding
+would need a remainder check and a second product on the longest chain of
+the tile, and the model defines the result bit for bit either way.
 
 3.5 Distance in FP32
 --------------------
@@ -667,6 +676,20 @@ a request and acknowledge handshake. Each crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` with its hold check removed, and no
 clock groups or blanket false paths are used.
 
+The ``pclk`` side loads ``apb_prdata`` and ``apb_pslverr`` from
+``count_value`` only at the edge at which the synchronized acknowledge, or
+the synchronized compute reset, raises ``apb_pready``. The ``clk`` side
+samples the counter and raises the acknowledge only while ``compute_reset``,
+the register that ``STATUS`` bit 2 is synchronized from, is 0, and a compute
+reset drops the acknowledge before the ``pclk`` side sees it fall. Thus
+``count_value`` stands still whenever it may be loaded, even at a read that
+ends on the stale synchronized acknowledge in the first ``pclk`` cycles of a
+compute reset, and the maximum delay from ``count_value`` to ``apb_prdata``
+rests on this. ``count_select`` is loaded when the read starts, at least one
+``pclk`` and two ``clk`` edges before the synchronized request enables the
+sample, and has no reset, so an APB reset that abandons a read cannot move
+it under a sample either.
+
 7.2 Resets
 ----------
 
@@ -686,9 +709,10 @@ later. The minimum lengths are given in the Interface (Reset).
 --------
 
 Every flip-flop is a scan flip-flop (SDFHx1, which has only QN, so a chain
-inverts at each flip-flop). Clock gates are ICG cells behind ``clock_gate``,
-whose test enable is ``scan_en`` or ``test_mode``, so the gates pass the clock
-in every test cycle. Each tile has four balanced chains.
+inverts at each flip-flop). Clock gates are ICG cells behind ``clock_gate``.
+The test enable of the top's gates is ``scan_en`` or ``test_mode`` and that
+of the tile's gates is ``scan_en``, so every gate passes the clock in shift.
+Each tile has four balanced chains.
 The top's chains stay within one clock domain, none ends on a synchronizer's
 first stage, and none is longer than 2,000 flip-flops. The ECO of release
 1.2 adds its flip-flops to the chains of the registers beside which they
