@@ -601,3 +601,68 @@ below.
      - ``make handoff-eco`` takes the ECO'd top with the recovered tile's
        views and sign-off.
      - The hand-off of release 1.2
+
+9. Review of the Counter Read (Release 1.3)
+===========================================
+
+Release 1.3 changes the counter read across the clock domains
+(Specification, Clocks). ``apb_prdata`` and ``apb_pslverr`` load from
+``count_value`` only at the edge that raises ``apb_pready``, and the
+``clk`` side samples a counter and raises the acknowledge only while
+``compute_reset`` is 0. The change was reviewed with the requirements, the
+changed ``apb_regs`` and ``control`` units, the synchronizers and clock
+gate they use, their wiring in the top, the crossing constraints and the
+Interface's registers and reset, before any layout. The cases were worked
+edge by edge at ``pclk`` of 5 ns, at ``pclk`` equal to ``clk`` and at 1.1
+to 1.5 times ``clk``: an ordinary read, two reads of different counters in
+a row, a compute reset at each step of the handshake and at its minimum
+length, a read started in the first ``pclk`` cycles of a compute reset and
+one right after it, an APB reset in each step alone and with a compute
+reset, power-up with both resets, and every other crossing of the two
+units. No read hangs or returns a value sampled inside a compute reset
+without ``apb_pslverr``. Four faults were shown, none of them made by the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A compute reset reaches the ``pclk`` side one edge after the edge
+       that raises ``apb_pready`` on the acknowledge, so the read returns
+       the count sampled before the reset without ``apb_pslverr``, where
+       the Interface said that any edge of the access in reset gives
+       ``apb_pslverr``.
+     - low
+     - The Interface counts the edges of the access up to the one that
+       raises ``apb_pready``. The value returned is a sample taken out of
+       reset, as the Interface requires.
+     - The ``crossing`` run: a counter read with a compute reset of
+       minimum length started at each ``clk`` cycle of its wait, which
+       accepts either outcome
+   * - At ``pclk`` equal to ``clk``, ``STATUS`` bit 2 falls four
+       ``pclk`` cycles after the output of the reset synchronizer
+       releases.
+     - low
+     - None needed. The Interface counts the lag from the ``clk`` edge at
+       which the domain's flip-flops leave reset, one edge later, and now
+       says so.
+     - The reset runs of the top bench (at the rated clocks)
+   * - A read's request rises, and an APB reset clears it and
+       ``count_select`` at the next edge, while the ``clk`` side samples
+       under the synchronized request, so ``count_value`` takes a select
+       that changes under it. The value is never returned.
+     - low
+     - ``count_select`` has no reset and loads only when a read starts.
+     - The crossing check of the top's sign-off, and the reset runs
+   * - The written reason of the ``pclk`` to ``clk`` maximum delay names
+       only the synchronizer inputs, but it also bounds ``count_select``
+       into ``count_value``.
+     - low
+     - The constraints are release 1.1's frozen files and stay as they
+       are. The Specification (Clocks) gives the reason for
+       ``count_select``, and the crossing check's entry for it states it.
+     - The crossing check of the top's sign-off
