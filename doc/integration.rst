@@ -526,8 +526,8 @@ SS and FF is an estimate. The chip must time these paths again with the
 SRAM's real views at every corner, and the SRAM must meet the hold of its
 inputs (about 50 ps) with the clock skew of section 5.2.
 
-9. Release 1.2
-==============
+9. Releases 1.2 and 1.3
+=======================
 
 Release 1.2 adds the read-only register ``HIT_COUNT`` at 0x01C, which
 counts the results transferred on the result port that carry a hit, and
@@ -538,3 +538,10 @@ are those of release 1.1 (Interface, Registers). The change was made as an
 ECO on release 1.1's routed top (Specification, Hit Counter ECO), so the
 top's views change and the tile's do not. The top's chains change as
 section 7 lists.
+
+Release 1.3 mends the counter read across the clock domains in the same
+ECO. ``apb_prdata`` and ``apb_pslverr`` change only at the edge that raises
+``apb_pready`` (Interface, Registers), where release 1.2 let them follow
+the counter through a read's wait states. Registers, ``ID``, ports,
+budgets, the tile and the chains are those of release 1.2, so software
+cannot tell the two releases apart by ``ID``.

@@ -1034,7 +1034,9 @@ because the same recovered layouts pass flat timing with sign-off's model
 ==================
 
 Release 1.2 adds the register ``HIT_COUNT`` (Interface, Registers) as a
-functional ECO on release 1.1's routed, Vt-recovered top. The RTL, bench,
+functional ECO on release 1.1's routed, Vt-recovered top, and release 1.3
+adds the mend of the counter read (Clocks) to the same ECO, whose patch
+holds both changes. The RTL, bench,
 constraints and flow of release 1.1 stay as they are, so that make rebuilds
 the database that the ECO starts from. The RTL and bench changes are patches
 that make applies to a copy, and the ECO is a scripted stage on the
@@ -1065,7 +1067,10 @@ words, so ``count_select`` takes 3 for ``HIT_COUNT``, and ``ID`` reads
 0x43495502.
 
 The change adds 81 flip-flops: 32 for each counter, 15 entry flags, the
-output flag and the hit pulse.
+output flag and the hit pulse. The counter read's mend adds none. It
+changes the load conditions of the read data, the error flag, the ready
+flag and ``count_select`` in ``apb_regs``, and the sample enable and the
+acknowledge in ``control``.
 
 9.2 Netlist Change
 ------------------
@@ -1078,7 +1083,7 @@ function from that of the netlist that the layout was made from: cones of
 the same cells on the same leaves are equal, cones of up to 24 leaves are
 compared on every value of their leaves, and larger ones on 16,384 random
 patterns. The equivalence proof of the ECO'd netlist against the patched
-RTL stands behind that choice. 150 points change, all in ``control``,
+RTL stands behind that choice. 152 points change, all in ``control``,
 ``apb_regs`` and ``result_queue``, which the stage checks.
 
 Each changed point takes a copy of its new cone, built back to the leaves,

@@ -1,9 +1,10 @@
 include = ["signoff/curve_intersector.limits.toml", "signoff/curve_intersector_eco.frozen.toml"]
 design = "designs/curve_intersector_eco.json"
 
-# Release 1.2: the recovered top after the hit counter ECO, with the
-# recovered tile. The RTL and bench are the patched copy, and the frozen
-# check starts from release 1.1's recovered layout.
+# Release 1.3: the recovered top after the ECO that adds HIT_COUNT and
+# mends the counter read's crossing, with the recovered tile. The RTL and
+# bench are the patched copy, and the frozen check starts from release
+# 1.1's recovered layout.
 
 # The top is many times the tile's size, so every tool gets more time.
 patience = 3
@@ -91,7 +92,7 @@ gds = "$layout/curve_intersector/results/asap7/curve_intersector/eco/6_final.gds
 [frozen]
 start = "$layout/curve_intersector/results/asap7/curve_intersector/recovered/6_final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the hit counter ECO adds 81 registers and the cones of 150 changed pins, and removes the cones that those replace"
+reason = "the ECO adds 81 registers and the cones of 152 changed pins, and removes the cones that those replace"
 
 [[timing.port]]
 name = "clk"
