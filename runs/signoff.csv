@@ -16,19 +16,19 @@ curve_intersector,timed_endpoints,51990
 curve_intersector,wire_length_um,1.27632e+06
 curve_intersector_eco,bench_cycles_per_kleaf,2000
 curve_intersector_eco,bench_latency_cycles,25
-curve_intersector_eco,cell_area_um2,6063.09
+curve_intersector_eco,cell_area_um2,6061.91
 curve_intersector_eco,core_area_um2,168919
 curve_intersector_eco,die_area_um2,170738
 curve_intersector_eco,excepted_endpoints,288
 curve_intersector_eco,exceptions,18
-curve_intersector_eco,hold_slack_ns,0.002394
+curve_intersector_eco,hold_slack_ns,0.003391
 curve_intersector_eco,max_delays_ns,0.909
 curve_intersector_eco,period_ns,0.909
 curve_intersector_eco,power_mw,330.62
-curve_intersector_eco,setup_slack_ns,0.004755
-curve_intersector_eco,synth_cells,24026
+curve_intersector_eco,setup_slack_ns,0.002145
+curve_intersector_eco,synth_cells,23627
 curve_intersector_eco,timed_endpoints,52314
-curve_intersector_eco,wire_length_um,1.28957e+06
+curve_intersector_eco,wire_length_um,1.28942e+06
 curve_intersector_recovered,bench_cycles_per_kleaf,2000
 curve_intersector_recovered,bench_latency_cycles,25
 curve_intersector_recovered,cell_area_um2,5961.43
