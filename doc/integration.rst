@@ -539,9 +539,9 @@ ECO on release 1.1's routed top (Specification, Hit Counter ECO), so the
 top's views change and the tile's do not. The top's chains change as
 section 7 lists.
 
-Release 1.3 mends the counter read across the clock domains in the same
-ECO. ``apb_prdata`` and ``apb_pslverr`` change only at the edge that raises
-``apb_pready`` (Interface, Registers), where release 1.2 let them follow
-the counter through a read's wait states. Registers, ``ID``, ports,
-budgets, the tile and the chains are those of release 1.2, so software
-cannot tell the two releases apart by ``ID``.
+Release 1.3 changes the counter read across the clock domains in the
+same ECO. ``apb_prdata`` and ``apb_pslverr`` keep their values through a
+read's wait states and change only at the edge that raises ``apb_pready``
+(Interface, Registers). Registers, ``ID``, ports, budgets, the tile and
+the chains are those of release 1.2, so software cannot tell the two
+releases apart by ``ID``.

@@ -90,7 +90,7 @@ tile_layout_15,2026-12-24,triangle_tile,GDS,22.5,0.0,5.3,,,4267,30010,1be3a2c,ho
 top_layout_37,2026-12-24,curve_intersector,GDS,2.4,0.0,5.4,18,,6042,38265,1be3a2c,hold buffers in hold repair only on tile_layout_15; 2393 hold cells; tile-output endpoints under 12 ps without hold cells 18
 top_layout_38,2026-12-24,curve_intersector,GDS,1.3,0.0,4.0,15,,6020,38066,uncommitted,as top_layout_37 with the tile registers 25 ps ahead of their banks; hold 4.0 ps under the routed repair's 5 ps; not kept
 rebuild_1_0,2026-12-24,both,GDS,2.9,0.0,5.1,74,,6392,42123,1e7adbc,checkout of release 1.0 rebuilt to GDS after release 1.1 (make layout-tile layout-top); tile 31560 cells +17.7/+5.9 ps and top 42123 cells +2.9/+5.1 ps as in make_signoff_03's layouts
-top_layout_39,2026-12-24,curve_intersector,GDS,2.6,0.0,5.2,10,,6021,38005,0e26d88,as top_layout_37 with each moved clock pin's buffer beside its tree node; port registers -19.0/+26.6 ps about their mean (clock report, extracted); 2226 hold cells; overflow 10 tracks first and repaired
+top_layout_39,2026-12-24,curve_intersector,GDS,2.6,0.0,5.2,10,,6021,38005,0e26d88,"as top_layout_37 with each moved clock pin's buffer beside its tree node; port registers -19.0/+26.6 ps about their mean (clock report, extracted); 2226 hold cells; overflow 10 tracks first and repaired"
 ci_02,2026-12-24,both,CI,,,,,,,,85d8cce,.ci/run in a fresh clone with an empty HOME: 9 of 9 steps pass in 1381 s
 make_signoff_04,2026-12-24,triangle_tile,signoff,27.7,0,5.3,0,0,4267,30010,85d8cce,make signoff RECOVERY_SIGNOFF_FLAGS=--release from a fresh clone beside the locked limits; closed tile SIGNOFF PASS (28 checks)
 make_signoff_04,2026-12-24,curve_intersector,signoff,4.6,0,0.6,10,0,6021,38005,85d8cce,closed top SIGNOFF FAIL: ir VSS 2.0117% against 2.0%; goals open (placed_cells 38005 against 37500); 28 checks pass
@@ -123,7 +123,7 @@ eco_layout_22,2026-12-24,curve_intersector_eco,ECO repaired,-0.6,-1.0,5.6,0,0,60
 eco_layout_23,2026-12-24,curve_intersector_eco,ECO repaired,-0.8,-1.3,5.4,0,0,6064,36964,24f16dd,hold cells on the new scan hops and held cells over a limit released; eco_probe_03 slack electrical frozen pass; second review found tapped base nets free
 eco_layout_24,2026-12-25,curve_intersector_eco,ECO repaired,-4.7,-4.7,5.4,0,0,6063,36952,e28ab60,every base net held; sign-off +4.9 ps setup and +2.4 ps hold (eco_probe_04); 1205 cells added and 207 removed; no base instance moved or resized
 eco_signoff_01,2026-12-25,curve_intersector_eco,signoff,4.8,0,2.4,,0,6063,36952,9048848,make signoff-top-eco with --record on eco_layout_24 (build copied from make_signoff_06); SIGNOFF PASS (30 checks); power 330.6 mW; IR 1.29% VDD and 1.27% VSS; runs/signoff.csv row written
-eco_checks_01,2026-12-25,curve_intersector_eco,project checks,4.9,0,3.4,,,,36952,9048848,project-checks-eco on eco_layout_24: 19 checks of release 1.1 (four-state fault on the patched RTL) and the ECO's equivalence, change counts, tile views and frozen sources, frozen list, wrap test and bad inputs; flat +4.9 ps setup SS and +3.4 ps hold FF
+eco_checks_01,2026-12-25,curve_intersector_eco,project checks,4.9,0,3.4,,,,36952,9048848,"project-checks-eco on eco_layout_24: 19 checks of release 1.1 (four-state fault on the patched RTL) and the ECO's equivalence, change counts, tile views and frozen sources, frozen list, wrap test and bad inputs; flat +4.9 ps setup SS and +3.4 ps hold FF"
 ci_05,2026-12-25,both,CI,,,,,,,,9048848,scripts/ci.sh in a fresh clone with an empty HOME and CI_THREADS=6 beside a sign-off run; 9 of 9 steps pass in 1547 s; the function step runs the top and the ECO'd top side by side
 handoff_eco_01,2026-12-25,both,hand-off,,,,,,,,49f48f8,make handoff-eco on eco_layout_24 with the recovered tile: stream and model checks pass and every view reads back (worst setup +4.8 ps SS and hold +2.4 ps FF in the read-back); make handoff-faults-eco fails each planted fault; 11 min
 ci_06,2026-12-25,both,CI,,,,,,,,49f48f8,scripts/ci.sh in a fresh clone with an empty HOME on 8 threads; 9 of 9 steps pass in 1439 s
@@ -146,3 +146,8 @@ make_signoff_09,2026-12-25,triangle_tile_recovered,signoff (release),9.9,0,5.3,0
 make_signoff_09,2026-12-25,curve_intersector_recovered,signoff (release),6.0,0,2.7,696,0,5961,35954,88ec327,recovered top SIGNOFF PASS with --release (31 checks); workload power 330.5 mW; 19 of 19 own checks pass
 make_signoff_09,2026-12-25,curve_intersector_eco,signoff (release),4.8,0,2.4,,0,6063,36952,88ec327,ECO'd top SIGNOFF PASS with --release (31 checks; record 17 of 17); ECO layout equal to eco_layout_24's byte for byte; 25 of 25 checks on the ECO'd layout with their bad inputs; flat +4.9 ps setup SS and +3.4 ps hold FF; eqcheck EQUIVALENT; release 1.2 declared
 handoff_eco_02,2026-12-25,both,hand-off,,,,,,,,88ec327,make handoff-eco in the tree of make_signoff_09: stream and model checks pass and every view reads back (worst setup +4.8 ps SS and hold +2.4 ps FF in the read-back); make handoff-faults-eco fails each planted fault; 10 min; git status clean after
+eco_layout_26,2026-12-25,curve_intersector_eco,ECO repaired,-2.5,-2.5,4.2,0,0,6062,36950,9489afd,make eco-top on a fresh build of the sources (base and recovered top equal to release 1.2's figures: 35954 cells; 414.3 uW); patch with the counter read's mend; 152 points changed; 1205 cells added and 209 removed; no base instance moved or resized
+tile_signoff_09,2026-12-25,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,27d07d8,recovered tile SIGNOFF PASS with --release (29 checks) beside the locked limits of 28000 planned cells (size bar 42000)
+eco_signoff_02,2026-12-25,curve_intersector_eco,signoff,2.1,0,3.4,,0,6062,36950,d4e33a6,signoff run with --record on eco_layout_26; SIGNOFF PASS (30 checks); worst setup at the job counter's increment; power 330.6 mW; IR 1.22% VDD and 1.27% VSS; size bar 35007 cells (23627 synthesized); runs/signoff.csv row written
+eco_checks_03,2026-12-25,curve_intersector_eco,project checks,2.2,0,3.2,,,,36950,0f23c2b,make project-checks-eco on eco_layout_26: 23 of 25 pass (flat +2.2 ps setup SS and +3.2 ps hold FF; eqcheck EQUIVALENT; 100% of base kept); eco-tile-views and eco-faults fail for want of the recovered top's sign-off report; which this build did not make
+ci_10,2026-12-25,both,CI,,,,,,,,d4e33a6,scripts/ci.sh in a fresh clone with an empty HOME on 6 threads beside eco_signoff_02; 10 of 10 steps pass in 1460 s (24 min; over the 20 min aim with the other run beside it)
