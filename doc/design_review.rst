@@ -657,7 +657,9 @@ change.
        that changes under it. The value is never returned.
      - low
      - ``count_select`` has no reset and loads only when a read starts.
-     - The crossing check of the top's sign-off, and the reset runs
+     - No port shows it, since the value is never returned. The
+       ``reset_apb`` run abandons counter reads with ``presetn`` and
+       passes on the new RTL.
    * - The written reason of the ``pclk`` to ``clk`` maximum delay names
        only the synchronizer inputs, but it also bounds ``count_select``
        into ``count_value``.
