@@ -190,3 +190,39 @@ moved the path by 2.7 ps. The sign-off of the ECO'd top ended as below.
    PASS  drc          3 of 3 items passed, 4279 s
    PASS  goals        9 of 9 items passed, 0 s
    SIGNOFF PASS curve_intersector_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+6. Release Run
+==============
+
+``make_signoff_10`` ran ``make signoff RECOVERY_SIGNOFF_FLAGS=--release``
+from a fresh clone made at 0f23c2b and not moved, from 17:23 to 21:03
+(3 h 39 min, beside the checks of this build for its first minutes), and ended with git status clean. It gave SIGNOFF PASS on the
+closed tile (28 checks, +27.7 ps setup, +5.3 ps hold) and top (30, +6.1
+and +2.7 ps), on the recovered tile (29) and top (31) with ``--release``,
+and on the ECO'd top with ``--release`` (31 checks, record and levels
+included), all beside the locked limits of 28,000 and 23,338 planned
+cells (the top's synthesis counted 23,314 cells, the ECO'd top's 23,627,
+the tile's 27,669). All 19 own checks passed on the recovered layouts, and
+all 25 on the ECO'd layout, release 1.1's 18 with the recovered tile's
+views and the ECO's 7, each with its bad input. The ECO stage's DEF,
+netlist and change list equal those of ``eco_layout_26`` byte for byte, so
+the figures of section 5 are the release's. Release 1.3
+is declared at 0f23c2b.
+
+7. Not Checked or Failed
+========================
+
+- The checks of the counter read run at the rated clocks (``pclk`` of
+  5 ns against ``clk`` of 0.909 ns) and with a reset of minimum length.
+  The other ratios that the Interface allows rest on the review of the
+  change (Design Review, section 9), which worked them by hand.
+- The metastability itself cannot show in a simulation. The bench shows
+  the read data moving in a wait state and a sample taken in reset; the
+  crossing check of sign-off shows the structure.
+- The APB reset's case (``count_select`` under a sample of an abandoned
+  read) shows at no port, and no test shows it.
+- In ``eco_checks_03`` the checks of the tile views and the ECO's bad
+  inputs failed, since they read the recovered top's sign-off report,
+  which that build had not made. The release run ran both and they passed.
+- The worst setup of the ECO'd top fell from +4.8 to +2.1 ps, on a base
+  path next to the change. No repair was tried, since sign-off passes.

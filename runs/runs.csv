@@ -151,3 +151,8 @@ tile_signoff_09,2026-12-25,triangle_tile_recovered,signoff (release),9.9,0,5.3,0
 eco_signoff_02,2026-12-25,curve_intersector_eco,signoff,2.1,0,3.4,,0,6062,36950,d4e33a6,signoff run with --record on eco_layout_26; SIGNOFF PASS (30 checks); worst setup at the job counter's increment; power 330.6 mW; IR 1.22% VDD and 1.27% VSS; size bar 35007 cells (23627 synthesized); runs/signoff.csv row written
 eco_checks_03,2026-12-25,curve_intersector_eco,project checks,2.2,0,3.2,,,,36950,0f23c2b,make project-checks-eco on eco_layout_26: 23 of 25 pass (flat +2.2 ps setup SS and +3.2 ps hold FF; eqcheck EQUIVALENT; 100% of base kept); eco-tile-views and eco-faults fail for want of the recovered top's sign-off report; which this build did not make
 ci_10,2026-12-25,both,CI,,,,,,,,d4e33a6,scripts/ci.sh in a fresh clone with an empty HOME on 6 threads beside eco_signoff_02; 10 of 10 steps pass in 1460 s (24 min; over the 20 min aim with the other run beside it)
+make_signoff_10,2026-12-25,triangle_tile,signoff,27.7,0,5.3,0,0,4267,30010,0f23c2b,closed tile SIGNOFF PASS (28 checks) beside the locked limits of 28000 planned cells
+make_signoff_10,2026-12-25,curve_intersector,signoff,6.1,0,2.7,696,0,5961,35954,0f23c2b,closed top SIGNOFF PASS (30 checks) beside the locked limits of 23338 planned cells (23314 synthesized); workload power 337.5 mW
+make_signoff_10,2026-12-25,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,0f23c2b,recovered tile SIGNOFF PASS with --release (29 checks)
+make_signoff_10,2026-12-25,curve_intersector_recovered,signoff (release),6.0,0,2.7,696,0,5961,35954,0f23c2b,recovered top SIGNOFF PASS with --release (31 checks); workload power 330.5 mW; 19 of 19 own checks pass
+make_signoff_10,2026-12-25,curve_intersector_eco,signoff (release),2.1,0,3.4,,0,6062,36950,0f23c2b,ECO'd top SIGNOFF PASS with --release (31 checks; record and levels included); ECO layout equal to eco_layout_26's byte for byte; 25 of 25 checks on the ECO'd layout with their bad inputs; fresh clone not moved; 3 h 39 min; git status clean; release 1.3 declared
