@@ -695,16 +695,6 @@ RVT 83.6% in the top's own logic, the port registers lay within -20.6 and
 +18.9 ps of their mean, and flat timing gave +4.9 ps of setup at SS and
 +3.4 ps of hold at FF in functional mode.
 
-Run eco_checks_03 ran the same checks on the ECO'd top of release 1.3
-(eco_layout_26). All passed but the tile views' checksums and the ECO's
-bad inputs, which read the recovered top's sign-off report that this
-build had not made. The release run of 1.3 (make_signoff_10, commit
-0f23c2b, a fresh build) passed all 19 checks on the recovered layouts and
-all 25 on the ECO'd layout, each with its bad input. The Vt report gave
-SLVT 7.2% and RVT 83.6% in the top's own logic, the port registers lay
-within -20.7 and +19.9 ps of their mean, and flat timing gave +2.2 ps of
-setup at SS and +3.2 ps of hold at FF in functional mode.
-
 The first release run of 1.2 (make_signoff_07) showed that ``make
 project-checks-eco`` then ran only the ECO's own checks, and that the
 recovered tile's views, given to the checks under the name that the top's
@@ -715,6 +705,16 @@ closed ones, as in a fresh build: every check and every bad input passed
 and nothing was rebuilt. The release run of 1.2 (make_signoff_09, commit
 88ec327, a fresh build) then passed all 19 checks on the recovered layouts
 and all 25 on the ECO'd layout, each with its bad input.
+
+Run eco_checks_03 ran the same checks on the ECO'd top of release 1.3
+(eco_layout_26). All passed but the tile views' checksums and the ECO's
+bad inputs, which read the recovered top's sign-off report that this
+build had not made. The release run of 1.3 (make_signoff_10, commit
+0f23c2b, a fresh build) passed all 19 checks on the recovered layouts and
+all 25 on the ECO'd layout, each with its bad input. The Vt report gave
+SLVT 7.2% and RVT 83.6% in the top's own logic, the port registers lay
+within -20.7 and +19.9 ps of their mean, and flat timing gave +2.2 ps of
+setup at SS and +3.2 ps of hold at FF in functional mode.
 
 8. Checks of the Hit Counter ECO
 ================================
