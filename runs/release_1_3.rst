@@ -206,8 +206,11 @@ the tile's 27,669). All 19 own checks passed on the recovered layouts, and
 all 25 on the ECO'd layout, release 1.1's 18 with the recovered tile's
 views and the ECO's 7, each with its bad input. The ECO stage's DEF,
 netlist and change list equal those of ``eco_layout_26`` byte for byte, so
-the figures of section 5 are the release's. Release 1.3
-is declared at 0f23c2b.
+the figures of section 5 are the release's. In the same tree, ``make
+handoff-eco`` built the ECO'd top's hand-off views and read them back
+(+2.1 ps setup at SS, +3.4 ps hold at FF), and ``make handoff-faults-eco``
+failed each planted fault (run ``handoff_eco_03``). Release 1.3 is
+declared at 0f23c2b.
 
 7. Not Checked or Failed
 ========================

@@ -156,3 +156,4 @@ make_signoff_10,2026-12-25,curve_intersector,signoff,6.1,0,2.7,696,0,5961,35954,
 make_signoff_10,2026-12-25,triangle_tile_recovered,signoff (release),9.9,0,5.3,0,0,4267,30010,0f23c2b,recovered tile SIGNOFF PASS with --release (29 checks)
 make_signoff_10,2026-12-25,curve_intersector_recovered,signoff (release),6.0,0,2.7,696,0,5961,35954,0f23c2b,recovered top SIGNOFF PASS with --release (31 checks); workload power 330.5 mW; 19 of 19 own checks pass
 make_signoff_10,2026-12-25,curve_intersector_eco,signoff (release),2.1,0,3.4,,0,6062,36950,0f23c2b,ECO'd top SIGNOFF PASS with --release (31 checks; record and levels included); ECO layout equal to eco_layout_26's byte for byte; 25 of 25 checks on the ECO'd layout with their bad inputs; fresh clone not moved; 3 h 39 min; git status clean; release 1.3 declared
+handoff_eco_03,2026-12-25,both,hand-off,,,,,,,,0f23c2b,make handoff-eco in the tree of make_signoff_10: stream and model checks pass and every view reads back (worst setup +2.1 ps SS and hold +3.4 ps FF in the read-back); make handoff-faults-eco fails each planted fault; 12 min; git status clean after
